@@ -25,7 +25,7 @@ are given in ``interface.rst``. Figures marked *estimate* are replaced by the fi
      - one instance per unit, about 26,000 instances outside the slices (estimate), 8 SRAMs
    * - partition
      - ``bier_slice``
-     - hardened, placed as ``u_slice0`` to ``u_slice3``, about 72,000 instances (estimate), 9 SRAMs
+     - hardened, placed as ``g_slice[0].u_slice`` to ``g_slice[3].u_slice``, about 72,000 instances (estimate), 9 SRAMs
    * - core clock
      - ``clk``
      - 851 ps in ``func``, 10 ns in ``shift``
@@ -530,9 +530,9 @@ of the period, and the minimum delay is 0.
 The tightest path inside is ``copy_encap``. The 218 ps from clock to output of the SRAM leaves about 180 ps of
 the 426 ps for the select, the gate and the wire to the pin once the 25 ps uncertainty is taken off.
 
-The slice ports get 50% of the period each way, 425 ps. Each slice input comes from a top register within
-about 150 um, and each slice output leaves a flop, so the boundary splits each path evenly. On an input the
-425 ps outside the slice must hold the clock to output of the top register and the wire to the pin. With the
+The slice ports get 30% of the period outside the slice, 255 ps, and keep 70% inside. Each slice input
+comes from a top register within about 150 um, and each slice output leaves a flop. On an input the 255 ps
+outside the slice must hold the clock to output of the top register and the wire to the pin. With the
 slow-corner figures of the kit we expect about 185 ps (estimate).
 
 ========================================================  =========
@@ -545,12 +545,15 @@ wire, 4.8 kOhm and 26 fF                                  50 ps
 total                                                     185 ps
 ========================================================  =========
 
-That leaves 240 ps of the 425 ps for clock skew between the top leaves and the slice leaves (at most 120 ps
-across the block) and about 120 ps to spare. Inside the slice, an input has 425 ps less the 25 ps uncertainty
-and about 30 ps of setup, 370 ps, to reach its first flop. An output uses about 125 ps of its 425 ps (clock to
-output and one buffer), and the top register receives it with the same margins as above. The liveness vector
-is the one input that travels farther, since stage 1 feeds all four slices from below the liveness pins. Over
-about 400 um on M6 with repeaters it needs about 270 ps (estimate), still inside the 425 ps.
+That leaves 70 ps of the 255 ps for clock skew between the top leaves and the slice leaves. Inside the slice,
+an input has 596 ps less the 25 ps uncertainty and about 30 ps of setup, 540 ps, to reach its first flop. The
+grant and the synchronized reset need most of that, because each fans out to about a thousand and to every
+register of the slice. An output uses about 125 ps inside (clock to output and one buffer) plus its wire to
+the north edge, and the top register receives it with the same margins as above.
+
+The liveness vector is the one input that travels farther, since stage 1 feeds all four slices from below the
+liveness pins. Over about 400 um on M6 with repeaters it needs about 270 ps (estimate), so ``live_up`` keeps
+50% of the period outside the slice, 425 ps. Inside, it only meets the stage-2 register at the north edge.
 
 Measured sizes
 ~~~~~~~~~~~~~~

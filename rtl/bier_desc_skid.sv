@@ -6,7 +6,6 @@ module bier_desc_skid
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             pin_rst_n,  // raw reset pin
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -29,8 +28,9 @@ module bier_desc_skid
   logic tail_valid_next;
 
   // HANDSHAKES
-  // The push also needs the raw reset pin because the pin drops desc_ready a few edges before this buffer is reset.
-  assign push = in_valid & ready_q & pin_rst_n;
+  // A descriptor taken while the pin already holds desc_ready low is cleared by the reset that follows
+  // within two edges, so the raw pin stays out of the register logic.
+  assign push = in_valid & ready_q;
   assign pop = head_valid & out_ready;
 
   // Empty entries take the pin data on every edge, so desc_valid never reaches the wide load enables.

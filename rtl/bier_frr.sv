@@ -167,7 +167,6 @@ module bier_frr
     bier_desc_skid u_skid (
       .clk       (clk),
       .rst_n     (core_rst_n),
-      .pin_rst_n (rst_n),
       .in_valid  (desc_valid[s]),
       .in_ready  (skid_ready),
       .in_data   ({desc_header[s*HEADER +: HEADER], desc_bitstring[s*BITS +: BITS]}),

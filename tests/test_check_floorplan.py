@@ -30,8 +30,9 @@ def test_bad_floorplan_fails():
     assert "FAIL pins: desc_valid is on the S edge, expected N" in result.stdout
     assert "FAIL layers: pin scan_en is on M7, above M6" in result.stdout
     assert "FAIL macros: neighbor plane u_table.g_plane[2].u_sram.u_ram is N, not mirrored" in result.stdout
+    assert "FAIL macros: u_table.g_plane[2].u_sram.u_ram pins face W, where 0% of the 5 um" in result.stdout
     assert "FAIL scan: chain 5 ends after 1 flops without reaching scan_out[5]" in result.stdout
-    assert "floorplan check failed, 5 faults" in result.stdout
+    assert "floorplan check failed, 6 faults" in result.stdout
 
 
 def test_repaired_floorplan_passes(tmp_path):
@@ -63,9 +64,9 @@ def run_top(def_file):
 def repaired_top(text):
     text = text.replace("( 800000 410000 )", "( 800000 400000 )").replace(" 410000 ) N ;", " 400000 ) N ;")
     text = text.replace("BY 1518 STEP", "BY 1481 STEP")
-    text = text.replace("( 609000 0 )", "( 606000 0 )")
+    text = text.replace("( 549000 0 )", "( 546000 0 )")
     text = text.replace("( 700000 400000 )", "( 790000 400000 )")
-    text = text.replace("fakeram7_128x64 + FIXED ( 770000 110000 ) FN ;", "fakeram7_128x64 + FIXED ( 770000 110000 ) N ;")
+    text = text.replace("fakeram7_128x64 + FIXED ( 722000 70000 ) N ;", "fakeram7_128x64 + FIXED ( 722000 70000 ) FN ;")
     text = text.replace("( 0 220000 )", "( 800000 220000 )")
     return text
 
@@ -77,7 +78,7 @@ def test_bad_top_floorplan_fails():
     assert "FAIL die: aspect 1.951:1, expected 2:1" in result.stdout
     assert "FAIL pins: clk is 100.0 um from the east end" in result.stdout
     assert "FAIL macros: a channel between slices is 15.00 um, limit 12" in result.stdout
-    assert "FAIL macros: g_stream[1].u_egress.u_tun_table.u_ram pins face E, not the logic (W)" in result.stdout
+    assert "FAIL macros: g_stream[1].u_egress.u_tun_table.u_ram pins face W, where 0% of the 5 um" in result.stdout
     assert "floorplan check failed, 5 faults" in result.stdout
 
 

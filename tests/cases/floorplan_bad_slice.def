@@ -4,7 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN bier_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 104220 240030 ) ;
-ROW ROW_0 asap7sc7p5t 0 0 N DO 1930 BY 889 STEP 54 270 ;
+ROW ROW_LOGIC asap7sc7p5t 33264 0 N DO 698 BY 871 STEP 54 270 ;
+ROW ROW_NORTH asap7sc7p5t 0 235170 N DO 1930 BY 18 STEP 54 270 ;
 COMPONENTS 17 ;
 - u_table.g_plane\[0\].u_sram.u_ram fakeram7_64x256 + FIXED ( 0 0 ) FN ;
 - u_table.g_plane\[1\].u_sram.u_ram fakeram7_64x256 + FIXED ( 0 46980 ) FN ;

@@ -4,20 +4,21 @@ BUSBITCHARS "[]" ;
 DESIGN bier_frr ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 800000 410000 ) ;
-ROW ROW_0 asap7sc7p5t 0 0 N DO 14814 BY 1518 STEP 54 270 ;
+ROW ROW_SPINE asap7sc7p5t 0 282150 N DO 14814 BY 436 STEP 54 270 ;
+ROW ROW_EAST asap7sc7p5t 739962 0 N DO 1110 BY 1045 STEP 54 270 ;
 COMPONENTS 12 ;
 - g_slice\[0\].u_slice bier_slice + FIXED ( 0 0 ) N ;
-- g_slice\[1\].u_slice bier_slice + FIXED ( 202000 0 ) N ;
-- g_slice\[2\].u_slice bier_slice + FIXED ( 404000 0 ) N ;
-- g_slice\[3\].u_slice bier_slice + FIXED ( 609000 0 ) N ;
-- g_stream\[0\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 790000 20000 ) N ;
-- g_stream\[0\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 770000 20000 ) N ;
-- g_stream\[1\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 790000 110000 ) N ;
-- g_stream\[1\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 770000 110000 ) FN ;
-- g_stream\[2\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 790000 200000 ) N ;
-- g_stream\[2\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 770000 200000 ) N ;
-- g_stream\[3\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 790000 290000 ) N ;
-- g_stream\[3\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 770000 290000 ) N ;
+- g_slice\[1\].u_slice bier_slice + FIXED ( 182000 0 ) N ;
+- g_slice\[2\].u_slice bier_slice + FIXED ( 364000 0 ) N ;
+- g_slice\[3\].u_slice bier_slice + FIXED ( 549000 0 ) N ;
+- g_stream\[0\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 729790 24000 ) FN ;
+- g_stream\[0\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 722000 0 ) FN ;
+- g_stream\[1\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 729790 94000 ) FN ;
+- g_stream\[1\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 722000 70000 ) N ;
+- g_stream\[2\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 729790 164000 ) FN ;
+- g_stream\[2\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 722000 140000 ) FN ;
+- g_stream\[3\].u_egress.u_adj_table.u_ram fakeram7_256x34 + FIXED ( 729790 234000 ) FN ;
+- g_stream\[3\].u_egress.u_tun_table.u_ram fakeram7_128x64 + FIXED ( 722000 210000 ) FN ;
 END COMPONENTS
 PINS 15 ;
 - desc_valid[0] + NET desc_valid[0] + DIRECTION INPUT + USE SIGNAL

@@ -5,13 +5,13 @@ DIVIDERCHAR "/" ;
 MACRO bier_slice
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 190.000 BY 280.000 ;
+  SIZE 170.000 BY 280.000 ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 94.980 279.900 95.020 280.000 ;
+        RECT 84.980 279.900 85.020 280.000 ;
     END
   END clk
 END bier_slice

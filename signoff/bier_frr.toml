@@ -1,0 +1,88 @@
+include = "signoff/bier_frr.limits.toml"
+design = "designs/bier_frr.json"
+
+[files]
+synth = "build/bier_frr/1_synth.v"
+def = "build/bier_frr/4_place.def"
+gds = "build/bier_frr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bier_frr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bier_frr.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "bier_slice"
+lef = "build/bier_slice/views/bier_slice.lef"
+gds = "build/bier_slice/6_final.gds"
+lib = { slow = "build/bier_slice/views/bier_slice_ss.lib", typical = "build/bier_slice/views/bier_slice_tt.lib", fast = "build/bier_slice/views/bier_slice_ff.lib" }
+model = ["rtl/bier_pkg.sv", "rtl/bier_clock_gate.sv", "rtl/bier_sram_64x256.sv", "rtl/bier_lowest_id.sv", "rtl/bier_engine.sv", "rtl/bier_slice_fifo.sv", "rtl/bier_table_write.sv", "rtl/bier_slice.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_sync.stage1"]
+reason = "the APB side learns of a core reset through its own two-flop synchronizer of the raw pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly and the tester holds them steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release synchronized by the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release synchronized by the two-flop reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "the APB request enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "address, data and direction are held from the request until the acknowledge returns, and clk reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack"]
+reason = "the acknowledge returns to pclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata", "u_apb.core_error"]
+reason = "read data and error are held while the acknowledge is high, and pclk takes them only once the synchronized acknowledge is seen"

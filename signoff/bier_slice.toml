@@ -1,0 +1,66 @@
+include = "signoff/bier_slice.limits.toml"
+design = "designs/bier_slice.json"
+
+[files]
+synth = "build/bier_slice/1_synth.v"
+def = "build/bier_slice/4_place.def"
+gds = "build/bier_slice/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bier_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bier_slice.sdc"]
+
+# PORT BUDGETS
+# Every slice port meets a register of the top, which needs at most 30% of the period outside the slice.
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["live_up*"]
+input_pct = [0, 50]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# The slice is tested inside the top, whose egress tables need their models too.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# RESERVED PORTS
+[[allow]]
+what = "constant_output"
+names = ["stat_flags[1]", "stat_flags[2]", "stat_flags[3]"]
+reason = "status bits 1 to 3 are reserved and read 0 in the base revision, and bit 1 is where the ECO puts its suppression flag"
+
+[[allow]]
+what = "unread_input"
+names = ["stat_clear[1]", "stat_clear[2]", "stat_clear[3]"]
+reason = "the clears of the reserved status bits are wired through the top already, so the ECO needs no new slice pin"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset from the top's synchronizer and has no reset bypass of its own, so test_mode has nothing to select here"
