@@ -1,0 +1,141 @@
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+
+include tools/tools.mk
+
+VIEWER := openroad
+
+export THREADS PLATFORM_DIR
+
+.DELETE_ON_ERROR:
+.PHONY: all slice top pictures FORCE
+
+all: slice top
+
+# CONTENT STAMPS
+# Every stage has a stamp that holds its settings and the hash of each of its
+# inputs. The stamp is rewritten only when that content changes, so a stage
+# reruns when an input's content changes, not when a date moves.
+define stamp
+	@mkdir -p $(@D)
+	@printf '%s\n' '$(strip $(2))' > $@.new
+	@sha256sum $(filter-out FORCE,$(1)) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# RTL
+# Each level's files come from its design description, package first.
+rtl_files = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))'),$(error designs/$(1).json lists no RTL files))
+
+# LEVELS
+slice_DESIGN     := bier_slice
+slice_SDC        ?= constraints/bier_slice.sdc
+slice_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+slice_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+slice_BLACKBOXES :=
+slice_KEEP       := bier_engine bier_slice_fifo
+slice_SCAN       := 8
+slice_ASYNC      :=
+slice_MAX_LAYER  := M6
+slice_PLACE_DENSITY := 0.60
+
+SLICE_VIEWS      := $(BUILD)/bier_slice/views
+top_DESIGN       := bier_frr
+top_SDC          ?= constraints/bier_frr.sdc
+top_MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                    $(SLICE_VIEWS)/bier_slice.lef
+top_MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                    $(SLICE_VIEWS)/bier_slice_ss.lib
+top_BLACKBOXES   := bier_slice
+top_KEEP         :=
+top_SCAN         := 9
+top_ASYNC        := rst_n presetn
+top_MAX_LAYER    := M7
+top_PLACE_DENSITY := 0.60
+
+# STAGES OF ONE LEVEL
+# $(1): slice or top
+define LEVEL_RULES
+$(1)_DIR    := $(BUILD)/$$($(1)_DESIGN)
+$(1)_RTL    := $$(call rtl_files,$$($(1)_DESIGN))
+$(1)_ENV     = DESIGN=$$($(1)_DESIGN) RESULTS=$$($(1)_DIR) REPORTS=$$($(1)_DIR)/reports \
+               MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC)
+$(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY)
+$(1)_PNR     = env $$($(1)_ENV) $$(PNR_CMD)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) picture-$(1)
+synth-$(1):     $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
+place-$(1):     $$($(1)_DIR)/4_place.odb
+picture-$(1):   $$($(1)_DIR)/place.png
+
+# synthesis
+$$($(1)_DIR)/stamps/synth: $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS),$$(SYNTH_VERSION) $$($(1)_BLACKBOXES) $$($(1)_KEEP))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	env TOP=$$($(1)_DESIGN) NETLIST=$$@ REPORT_DIR=$$($(1)_DIR)/reports STAGE_DIR=$$($(1)_DIR)/synth_stages \
+	    SDC_FILE=$$($(1)_SDC) MACRO_LIBS="$$($(1)_MACRO_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    BLACKBOXES="$$($(1)_BLACKBOXES)" KEEP_MODULES="$$($(1)_KEEP)" \
+	    $$(SYNTH_CMD) $$($(1)_RTL) > $$($(1)_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -n 20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
+
+# floorplan, with the scan flops swapped in
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_MACRO_LEFS) FORCE
+	$$(call stamp,$$^ flow/$(1)_floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV))
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	$$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/2_floorplan.log flow/$(1)_floorplan.tcl
+
+# power grid
+$$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call stamp,$$^ flow/$(1)_pdn.tcl flow/grid_reach.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV))
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	$$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/3_pdn.log flow/$(1)_pdn.tcl
+
+# placement, with the scan chains stitched after global placement
+$$($(1)_DIR)/stamps/place: $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) FORCE
+	$$(call stamp,$$^ flow/place.tcl flow/read_libraries.tcl flow/scan_stitch.tcl $$(PNR_HOOKS),$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/4_place.log flow/place.tcl
+
+# picture of the placed level
+$$($(1)_DIR)/place.png: $$($(1)_DIR)/4_place.odb flow/picture.tcl
+	env DEF_FILE=$$($(1)_DIR)/4_place.def IMAGE=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen $$(VIEWER) -threads $$(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+	    > $$($(1)_DIR)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call LEVEL_RULES,slice))
+$(eval $(call LEVEL_RULES,top))
+
+slice: place-slice
+top: place-top
+pictures: picture-slice picture-top
+
+# SLICE VIEWS FOR THE TOP
+# LEF abstract and one Liberty view per corner, from the placed slice, each
+# corner in a session of its own.
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS)/bier_slice.lef
+
+$(slice_DIR)/stamps/views: $(slice_DIR)/4_place.odb $(slice_SDC) FORCE
+	$(call stamp,$^ flow/slice_views.tcl flow/read_libraries.tcl,$(PNR_VERSION) $(THREADS) $(slice_ENV))
+
+$(SLICE_VIEWS)/bier_slice.lef: $(slice_DIR)/stamps/views
+	mkdir -p $(SLICE_VIEWS) $(slice_DIR)/logs
+	$(foreach corner,ff tt ss,CORNER=$(corner) VIEWS=$(SLICE_VIEWS) $(slice_PNR) $(PNR_LOG) $(slice_DIR)/logs/views_$(corner).log flow/slice_views.tcl &&) true
+
+$(SLICE_VIEWS)/bier_slice_ss.lib $(SLICE_VIEWS)/bier_slice_tt.lib $(SLICE_VIEWS)/bier_slice_ff.lib: $(SLICE_VIEWS)/bier_slice.lef
+
+include flow/ci.mk

@@ -1,0 +1,60 @@
+# CONTINUOUS INTEGRATION
+# Each step runs on, whatever the one before it gave, and its log stays in
+# build/ci/. The last line counts the steps that passed and failed.
+CI_DIR      := $(BUILD)/ci
+CI_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CI_SIGNOFF  := $(BUILD)/signoff-ci
+CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice \
+               flow-top early-top floorplan-top pytest
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(CI_MAKE) ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step, see $(CI_DIR)/$$step.log"; tail -n 5 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SOURCES AND BENCH
+ci-signoff-slice:
+	signoff run signoff/bier_slice.toml --only lock,design,bench --out $(CI_SIGNOFF)/bier_slice
+
+ci-signoff-top:
+	signoff run signoff/bier_frr.toml --only lock,design,bench --out $(CI_SIGNOFF)/bier_frr
+
+# FLOW, AS FAR AS IT GOES
+ci-flow-slice:
+	$(CI_MAKE) slice
+
+ci-flow-top:
+	$(CI_MAKE) top
+
+# CONSTRAINTS ON THE LATEST LAYOUT
+# The placed DEF when the flow got that far, else the synthesized netlist.
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/4_place.def) $(wildcard $(BUILD)/$(1)/1_synth.v) missing-$(1)-layout)
+
+ci-early-slice:
+	signoff run signoff/bier_slice.toml --early $(call early_input,bier_slice) --out $(CI_SIGNOFF)/bier_slice.early
+
+ci-early-top:
+	signoff run signoff/bier_frr.toml --early $(call early_input,bier_frr) --out $(CI_SIGNOFF)/bier_frr.early
+
+# FLOORPLAN AND SCAN TARGETS
+ci-floorplan-slice:
+	python3 scripts/check_floorplan.py slice $(BUILD)/bier_slice/4_place.def \
+	    --netlist $(BUILD)/bier_slice/1_synth.v --max-layer $(slice_MAX_LAYER)
+
+ci-floorplan-top:
+	python3 scripts/check_floorplan.py top $(BUILD)/bier_frr/4_place.def \
+	    --lef $(SLICE_VIEWS)/bier_slice.lef --max-layer $(top_MAX_LAYER)
+
+# OWN TESTS
+ci-pytest:
+	python3 -m pytest -q tests

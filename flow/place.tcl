@@ -1,0 +1,52 @@
+source flow/read_libraries.tcl
+read_db $::env(RESULTS)/3_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set reports $::env(REPORTS)
+set top_layer $::env(MAX_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# CELL CHOICE
+# Repair uses no cell that synthesis barred: the smallest gates (pin access)
+# and flops.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+if {[info exists ::env(PLACE_PRE_HOOK)]} {
+  source $::env(PLACE_PRE_HOOK)
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+# Timing is repaired here already, ahead of the clock tree, so that the
+# placed slack tells what the logic and the floorplan allow.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 > $reports/place_tns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {capacitance slew fanout} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 500 -format end -digits 1 > $reports/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+
+if {[info exists ::env(PLACE_POST_HOOK)]} {
+  source $::env(PLACE_POST_HOOK)
+}
+
+write_db $::env(RESULTS)/4_place.odb
+write_def $::env(RESULTS)/4_place.def
+write_verilog $::env(RESULTS)/4_place.v

@@ -1,0 +1,246 @@
+source flow/read_libraries.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(RESULTS)/1_synth.v
+link_design $::env(DESIGN)
+
+# The scan flops are swapped in first, so that the outline is sized for them.
+source flow/scan_swap.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+  }
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+# AREAS
+set cell_area 0.0
+set planes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "fakeram7_64x256"} {
+    lappend planes $inst
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+if {[llength $planes] != 9} {
+  error "expected 9 forwarding-table SRAMs, found [llength $planes]"
+}
+set sram_master [[lindex $planes 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_area [expr {9 * $sram_width * $sram_height}]
+
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
+set tap_area [expr {$tap_width * $row_height}]
+
+# OUTLINE
+# The neighbor planes stand in a column of five on the west edge and the
+# tunnel planes in a column of four on the east edge, both from the south
+# edge. Macro origins step by 2.16 um, a whole number of rows (0.27) and of
+# M4 tracks (0.048), so the SRAM pins stay on track. A band above the west
+# column holds the logic at the north pins. The width follows from the area.
+set halo 2.0
+set macro_step 2.16
+set macro_pitch [expr {ceil(($sram_height + $halo) / $macro_step) * $macro_step}]
+set north_band 35.28
+set height [expr {4 * $macro_pitch + $sram_height + $north_band}]
+set height [expr {round($height / $macro_step) * $macro_step}]
+set rows [expr {round($height / $row_height)}]
+
+# Taps: each row piece has an end cap at each end and a tap every 50 um,
+# the rows alternating by 25 um. Rows beside an SRAM column are shorter by
+# the macro and its halo.
+set target_utilization 0.56
+set west_top [expr {4 * $macro_pitch + $sram_height + $halo}]
+set east_top [expr {3 * $macro_pitch + $sram_height + $halo}]
+set width [expr {($cell_area + $sram_area) / $target_utilization / $height}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set taps 0.0
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$row * $row_height}]
+    set length $width
+    if {$y < $west_top} {
+      set length [expr {$length - $sram_width - $halo}]
+    }
+    if {$y < $east_top} {
+      set length [expr {$length - $sram_width - $halo}]
+    }
+    set taps [expr {$taps + 2 + $length / 50.0}]
+  }
+  set core_area [expr {($cell_area + $taps * $tap_area + $sram_area) / $target_utilization}]
+  set width [expr {$core_area / $height}]
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set width [expr {round($width * 1000) / 1000.0}]
+set height [expr {round($height * 1000) / 1000.0}]
+
+puts [format "cells %.1f um2, SRAMs %.1f um2, taps about %.0f (%.1f um2)" \
+  $cell_area $sram_area $taps [expr {$taps * $tap_area}]]
+puts [format "slice outline %.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMS
+# Planes in the order of their names: planes 0 to 4 (neighbor bits) west,
+# mirrored so that their pins face east, and planes 5 to 8 (tunnel bits) east.
+set by_name {}
+foreach inst $planes {
+  dict set by_name [$inst getName] $inst
+}
+set planes {}
+foreach name [lsort -dictionary [dict keys $by_name]] {
+  lappend planes [dict get $by_name $name]
+}
+set east_x [expr {floor(($width - $sram_width) * 1000) / 1000.0}]
+foreach inst $planes index {0 1 2 3 4 5 6 7 8} {
+  if {$index < 5} {
+    set location [list 0 [expr {$index * $macro_pitch}]]
+    set orientation MY
+  } else {
+    set location [list $east_x [expr {($index - 5) * $macro_pitch}]]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "plane $index: [$inst getName] at $location $orientation"
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# ENGINE AND MIDDLE REGIONS
+# Each engine's loop reaches over all its row registers in one cycle, while
+# its row registers are loaded from SRAMs on both sides over a whole cycle.
+# Left alone, the placer spreads both engines along the SRAM columns. Each
+# engine gets a band of the logic column of its own instead, sized for 60%
+# use after 10% growth in repair and clock tree. The descriptor queue and the
+# slice's own registers (engine choice, requests, liveness, table write),
+# which serve both engines and drive the SRAMs' enable and address, get a
+# band between them. With one engine the middle band lies north of it. The
+# bands hang from the north edge, under the pins; other cells may enter them.
+set members {}
+set areas {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.} $name -> engine]} {
+    set band engine_$engine
+  } elseif {[string match u_fifo.* $name] || [string match SDFH* [$master getName]]} {
+    set band middle
+  } else {
+    continue
+  }
+  dict lappend members $band $inst
+  if {![dict exists $areas $band]} {
+    dict set areas $band 0.0
+  }
+  dict set areas $band [expr {[dict get $areas $band] + $area}]
+}
+if {[dict exists $members engine_1]} {
+  set bands {engine_0 middle engine_1}
+} else {
+  set bands {middle engine_0}
+}
+
+set column_left [expr {$sram_width + $halo}]
+set column_right [expr {$width - $sram_width - $halo}]
+set column_width [expr {$column_right - $column_left}]
+set top $height
+foreach band $bands {
+  set band_height [expr {[dict get $areas $band] * 1.1 / 0.6 / $column_width}]
+  set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+  set bottom [expr {$top - $band_height}]
+  set region [odb::dbRegion_create $block $band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($column_left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($column_right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $band]
+  foreach inst [dict get $members $band] {
+    $group addInst $inst
+  }
+  puts [format "%s: %d cells, %.1f um2, in (%.1f %.1f) (%.1f %.1f), %.0f%% full" $band \
+    [llength [dict get $members $band]] [dict get $areas $band] $column_left $bottom $column_right $top \
+    [expr {100 * [dict get $areas $band] / ($column_width * $band_height)}]]
+  set top $bottom
+}
+
+# PINS
+# All pins on the north edge, grouped west to east in the order of the top's
+# spine: descriptors, liveness, copies with their request and grant, table
+# writes, status, reset, test. The clock pin sits at the middle of the edge.
+proc port_bits {block port} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(\w+)(\[\d+\])?$} [$bterm getName] -> base] && $base eq $port} {
+      lappend bits [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $bits]
+}
+
+set copy_pins {}
+set engines [llength [port_bits $block copy_valid]]
+for {set engine 0} {$engine < $engines} {incr engine} {
+  set fields [list copy_req\[$engine\] copy_grant\[$engine\] copy_valid\[$engine\] copy_kind\[$engine\]]
+  foreach {name size} {copy_id 5 copy_header 40 copy_bitstring 256} {
+    for {set bit 0} {$bit < $size} {incr bit} {
+      lappend fields $name\[[expr {$engine * $size + $bit}]\]
+    }
+  }
+  lappend copy_pins {*}$fields
+}
+
+set groups [list \
+  [concat [port_bits $block desc_valid] [port_bits $block desc_ready] \
+          [port_bits $block desc_header] [port_bits $block desc_bitstring]] \
+  [port_bits $block live_up] \
+  $copy_pins \
+  [concat [port_bits $block tw_valid] [port_bits $block tw_row] [port_bits $block tw_bit] \
+          [port_bits $block tw_nbr] [port_bits $block tw_tun]] \
+  [concat [port_bits $block stat_flags] [port_bits $block stat_clear]] \
+  [port_bits $block rst_n] \
+  [concat [port_bits $block scan_en] [port_bits $block test_mode] \
+          [port_bits $block scan_in] [port_bits $block scan_out]]]
+
+set grouped 1
+foreach group $groups {
+  incr grouped [llength $group]
+}
+if {$grouped != [llength [$block getBTerms]]} {
+  error "pin groups hold $grouped of [llength [$block getBTerms]] ports"
+}
+
+place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+
+set edge_margin 2.0
+set span [expr {$width - 2 * $edge_margin}]
+set start $edge_margin
+foreach group $groups {
+  set end [expr {$start + $span * [llength $group] / double($grouped - 1)}]
+  set_io_pin_constraint -pin_names $group -region [format "top:%.3f-%.3f" $start $end]
+  set_io_pin_constraint -pin_names $group -group -order
+  set start $end
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5}
+
+report_design_area
+write_db $::env(RESULTS)/2_floorplan.odb
