@@ -1,0 +1,66 @@
+Runs
+====
+
+One line per run that decided something. Slack is setup at SS with 5% OCV and 25 ps uncertainty, after
+placement and setup repair unless the stage says otherwise; hold, overflow and DRC are filled in once the flow
+reaches the clock tree and routing. Area is the placed design area reported by the placer (cells, taps and
+macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 8 8 8 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - :doc:`first_synthesis`
+     - both
+     - synthesis
+     - -204 (slice), -101 (top)
+     - -165 (slice)
+     - n/a
+     - n/a
+     - n/a
+     - 24,910 slice incl. SRAM
+   * - :doc:`slice_place_01`
+     - slice
+     - placement
+     - -390.2
+     - -600.6
+     - n/a
+     - n/a
+     - n/a
+     - 27,397, 58%
+   * - :doc:`slice_place_02`
+     - slice
+     - placement
+     - -114.4
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - 27,481, 58%
+   * - :doc:`slice_place_03`
+     - slice
+     - placement
+     - -182.3
+     - -5.7
+     - n/a
+     - n/a
+     - n/a
+     - 58%
+   * - :doc:`top_place_01`
+     - top
+     - placement
+     - -99.0
+     - -4.7
+     - n/a
+     - n/a
+     - n/a
+     - 203,157, 64%
