@@ -7,15 +7,19 @@ set rtl_files $argv                 ;# the words after the script
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# Slow corner only. Cells come first in three flavors, the macros' views last,
-# because the first file sets the units (ps, fF) and the macros' are in ns and pF.
-foreach vt {LVT RVT SLVT} {
+# Slow corner only. Cells come first, the macros' views last, because the
+# first file sets the units (ps, fF) and the macros' are in ns and pF. Logic
+# is LVT and SLVT: RVT gates are slower than LVT at SS by about a quarter, the
+# engine loop cannot spare that, and LVT has no share limit. The RVT
+# sequential library is read for the clock gate that the RTL instantiates.
+foreach vt {LVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
@@ -39,8 +43,8 @@ set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFLQN*
   SDFH* SDFL*
-  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-  DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
+  *_ASAP7_75t_R
+  DFFHQN*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_SL
   DHL* DLL*
 }
 
@@ -75,7 +79,7 @@ if {[llength $gates] > 0} {
 
 # BUILD
 file mkdir $::env(STAGE_DIR)
-synthesize -stages $::env(STAGE_DIR)
+synthesize -goal speed -stages $::env(STAGE_DIR)
 
 write_netlist -flat -paths $netlist
 
