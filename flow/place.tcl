@@ -1,4 +1,5 @@
 source flow/read_libraries.tcl
+source flow/electrical.tcl
 read_db $::env(RESULTS)/3_pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -8,9 +9,9 @@ set top_layer $::env(MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # CELL CHOICE
-# Repair uses no cell that synthesis barred: the smallest gates (pin access)
-# and flops.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+# Repair uses no cell that synthesis barred: the smallest gates (pin access),
+# RVT, and flops other than the LVT scan flops, which it may size.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDFL* ICG* DHL* DLL*}
 
 if {[info exists ::env(PLACE_PRE_HOOK)]} {
   source $::env(PLACE_PRE_HOOK)
@@ -25,7 +26,7 @@ source flow/scan_stitch.tcl
 # Timing is repaired here already, ahead of the clock tree, so that the
 # placed slack tells what the logic and the floorplan allow.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -133,6 +133,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # which serve both engines and drive the SRAMs' enable and address, get a
 # band between them. With one engine the middle band lies north of it. The
 # bands hang from the north edge, under the pins; other cells may enter them.
+# Each plane's wrapper logic (the merge of a table write and the read of one
+# position) works on the plane's late read data, so it gets a strip beside
+# the plane's pins, at most 30% full and at least 8 um wide for repair.
 set members {}
 set areas {}
 foreach inst [$block getInsts] {
@@ -144,6 +147,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.} $name -> engine]} {
     set band engine_$engine
+  } elseif {[regexp {^g_plane\\?\[(\d+)\\?\]\.u_sram\.} $name -> plane]} {
+    set band plane_$plane
   } elseif {[string match u_fifo.* $name] || [string match SDFH* [$master getName]]} {
     set band middle
   } else {
@@ -164,6 +169,35 @@ if {[dict exists $members engine_1]} {
 set column_left [expr {$sram_width + $halo}]
 set column_right [expr {$width - $sram_width - $halo}]
 set column_width [expr {$column_right - $column_left}]
+
+foreach inst $planes index {0 1 2 3 4 5 6 7 8} {
+  set band plane_$index
+  set strip_width [expr {max([dict get $areas $band] * 1.1 / 0.3 / $sram_height, 8.0)}]
+  set strip_width [expr {ceil($strip_width / $site_width) * $site_width}]
+  lassign [$inst getLocation] x y
+  set bottom [expr {$y / double($dbu)}]
+  if {$index < 5} {
+    set left $column_left
+  } else {
+    set left [expr {$column_right - $strip_width}]
+  }
+  set region [odb::dbRegion_create $block $band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round(($left + $strip_width) * $dbu)}] [expr {round(($bottom + $sram_height) * $dbu)}]
+  set group [odb::dbGroup_create $region $band]
+  foreach cell [dict get $members $band] {
+    $group addInst $cell
+  }
+  puts [format "%s: %d cells, %.1f um2, strip %.2f um wide" $band [llength [dict get $members $band]] \
+    [dict get $areas $band] $strip_width]
+}
+
+# The bands leave the strips to the planes.
+set column_left [expr {$column_left + $strip_width}]
+set column_right [expr {$column_right - $strip_width}]
+set column_width [expr {$column_right - $column_left}]
+
 set top $height
 foreach band $bands {
   set band_height [expr {[dict get $areas $band] * 1.1 / 0.6 / $column_width}]

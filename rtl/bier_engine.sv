@@ -8,9 +8,10 @@ module bier_engine
   input  logic [BITS-1:0]                      load_bitstring,
   input  logic [HEADER-1:0]                    load_header,
   input  logic [NBR_W+TUN_W-1:0][BITS-1:0]     load_planes,
-  input  logic [BITS-1:0]                      live,
+  input  logic [NBR_W-1:0]                     load_neighbor,
+  input  logic [BITS-1:0]                      live_up,
   input  logic                                 grant,
-  output logic                                 finish,
+  output logic                                 finished,
   output logic                                 drop,
   output logic                                 copy_valid,
   output logic                                 copy_kind,
@@ -19,76 +20,96 @@ module bier_engine
   output logic [BITS-1:0]                      copy_bitstring
 );
 
-  localparam int GROUP = 32;
+  localparam int GROUP = 16;
   localparam int GROUPS = BITS / GROUP;
   localparam int SELECTS = GROUPS + 1;
 
+  // LIVENESS STAGE 2
+  // Each engine keeps its own copy of the slice's liveness stage. The clock gate is open from
+  // the cycle in which a packet is loaded, so the copy is current from the packet's first step.
+  logic [BITS-1:0] live_q;
+
+  always_ff @(posedge clk) begin
+    live_q <= live_up;
+  end
+
   // BANKS
-  // Two packets are held: the active one and the next. Each bank keeps its own bits and rows
-  // and searches and compares them itself, so the active bank is chosen only on the results.
-  // The bank select is copied once per group of 32 bits and once for the control terms.
+  // Two packets are held: the active one and the next. Each bank keeps its own bits and rows,
+  // and the ID of its lowest remaining primary bit and lowest backup bit in registers, a copy
+  // per group of 16 bits and one for the control terms. A step therefore compares against
+  // registers and searches only for the ID of the following step.
   logic [1:0][BITS-1:0]              remaining_q;
   logic [1:0][BITS-1:0]              backup_q;
   logic [1:0][BITS-1:0][NBR_W-1:0]   nbr_q;
   logic [1:0][BITS-1:0][TUN_W-1:0]   tun_q;
   logic [1:0][HEADER-1:0]            header_q;
+  (* keep *) logic [1:0][SELECTS-1:0] primary_q;
+  logic [1:0]                        backup_found_q;
+  (* keep *) logic [1:0][SELECTS-1:0][NBR_W-1:0] neighbor_q;
+  (* keep *) logic [1:0][SELECTS-1:0][TUN_W-1:0] tunnel_q;
   logic                              fill_q;
-  (* keep *) logic [SELECTS-1:0]     active_q;
+  (* keep *) logic [SELECTS-1:0]     active_q;    // bank of the last step
+  (* keep *) logic [SELECTS-1:0]     finished_q;  // the last step finished its packet
+  logic [SELECTS-1:0]                active;
+  logic                              finish;
 
-  // SEARCH AND COMPARE PER BANK
-  localparam logic [2**TUN_W-1:0] TUNNEL_USED = {{(2**TUN_W-1){1'b1}}, 1'b0};
-
-  logic [1:0][31:0]            bank_live;
-  logic [1:0]                  bank_primary;
-  logic [1:0][NBR_W-1:0]       bank_neighbor;
-  logic [1:0]                  bank_neighbor_up;
-  logic [1:0][NBR_W-1:0]       bank_neighbor_one;
-  logic [1:0][NBR_W-1:0]       bank_neighbor_zero;
-  logic [1:0][BITS-1:0]        bank_same_neighbor;
-  logic [1:0]                  bank_backup;
-  logic [1:0][TUN_W-1:0]       bank_tunnel;
-  logic [1:0]                  bank_tunnel_used;
-  logic [1:0][TUN_W-1:0]       bank_tunnel_one;
-  logic [1:0][TUN_W-1:0]       bank_tunnel_zero;
-  logic [1:0][BITS-1:0]        bank_same_tunnel;
+  // COMPARE AND NEXT SEARCH PER BANK
+  logic [1:0][BITS-1:0]    same_neighbor;
+  logic [1:0][BITS-1:0]    same_tunnel;
+  logic [1:0][BITS-1:0]    rest_primary;
+  logic [1:0][BITS-1:0]    rest_backup;
+  logic [1:0]              next_primary;
+  logic [1:0][NBR_W-1:0]   next_neighbor;
+  logic [1:0]              next_backup;
+  logic [1:0][TUN_W-1:0]   next_tunnel;
+  logic [1:0][2**NBR_W-1:0] bank_live;
+  logic [1:0][2**NBR_W-1:0] bank_neighbor_hot;
+  logic [1:0]              bank_up;
 
   for (genvar j = 0; j < 2; j++) begin : g_bank
-    assign bank_live[j] = live[header_q[j][HDR_SD_MSB:HDR_SD_LSB] * 32 +: 32];
+    always_comb begin
+      for (int b = 0; b < BITS; b++) begin
+        same_neighbor[j][b] = nbr_q[j][b] == neighbor_q[j][b / GROUP];
+        same_tunnel[j][b] = tun_q[j][b] == tunnel_q[j][b / GROUP];
+        rest_primary[j][b] = remaining_q[j][b] & ~same_neighbor[j][b];
+      end
+    end
+
+    // In the primary phase the backup search runs over the bits that a down neighbor would
+    // move, in the backup phase over the bits left after this tunnel's copy.
+    always_comb begin
+      for (int b = 0; b < BITS; b++) begin
+        if (primary_q[j][b / GROUP]) begin
+          rest_backup[j][b] = backup_q[j][b] | remaining_q[j][b] & same_neighbor[j][b];
+        end else begin
+          rest_backup[j][b] = backup_q[j][b] & ~same_tunnel[j][b];
+        end
+      end
+    end
 
     bier_lowest_id #(
       .BITS (BITS),
       .ID_W (NBR_W)
     ) u_primary (
-      .ids          (nbr_q[j]),
-      .bits         (remaining_q[j]),
-      .table_bits   (bank_live[j]),
-      .found        (bank_primary[j]),
-      .id           (bank_neighbor[j]),
-      .id_table_bit (bank_neighbor_up[j]),
-      .has_one      (bank_neighbor_one[j]),
-      .has_zero     (bank_neighbor_zero[j])
+      .ids   (nbr_q[j]),
+      .bits  (rest_primary[j]),
+      .found (next_primary[j]),
+      .id    (next_neighbor[j])
     );
 
     bier_lowest_id #(
       .BITS (BITS),
       .ID_W (TUN_W)
     ) u_backup (
-      .ids          (tun_q[j]),
-      .bits         (backup_q[j]),
-      .table_bits   (TUNNEL_USED),
-      .found        (bank_backup[j]),
-      .id           (bank_tunnel[j]),
-      .id_table_bit (bank_tunnel_used[j]),
-      .has_one      (bank_tunnel_one[j]),
-      .has_zero     (bank_tunnel_zero[j])
+      .ids   (tun_q[j]),
+      .bits  (rest_backup[j]),
+      .found (next_backup[j]),
+      .id    (next_tunnel[j])
     );
 
-    always_comb begin
-      for (int b = 0; b < BITS; b++) begin
-        bank_same_neighbor[j][b] = nbr_q[j][b] == bank_neighbor[j];
-        bank_same_tunnel[j][b] = tun_q[j][b] == bank_tunnel[j];
-      end
-    end
+    assign bank_live[j] = live_q[header_q[j][HDR_SD_MSB:HDR_SD_LSB] * 32 +: 32];
+    assign bank_neighbor_hot[j] = (2**NBR_W)'(1) << neighbor_q[j][GROUPS];
+    assign bank_up[j] = |(bank_live[j] & bank_neighbor_hot[j]);
   end
 
   // ACTIVE BANK
@@ -98,26 +119,26 @@ module bier_engine
   (* keep *) logic              primary;
   (* keep *) logic [NBR_W-1:0]  neighbor;
   logic                         neighbor_up;
-  logic [NBR_W-1:0]             neighbor_one;
-  logic [NBR_W-1:0]             neighbor_zero;
+  logic                         other_neighbor;
   logic                         backup;
   logic [TUN_W-1:0]             tunnel;
   logic                         tunnel_used;
-  logic [TUN_W-1:0]             tunnel_one;
-  logic [TUN_W-1:0]             tunnel_zero;
+  logic                         other_tunnel;
   (* keep *) logic [HEADER-1:0] header;
 
-  assign select = active_q[GROUPS];
-  assign primary = bank_primary[select];
-  assign neighbor = bank_neighbor[select];
-  assign neighbor_up = bank_neighbor_up[select];
-  assign neighbor_one = bank_neighbor_one[select];
-  assign neighbor_zero = bank_neighbor_zero[select];
-  assign backup = bank_backup[select];
-  assign tunnel = bank_tunnel[select];
-  assign tunnel_used = bank_tunnel_used[select];
-  assign tunnel_one = bank_tunnel_one[select];
-  assign tunnel_zero = bank_tunnel_zero[select];
+  // A finish turns to the other bank through a register of its own, so that the finish term,
+  // which waits for the last search, reaches no more than these flops in its cycle.
+  assign active = active_q ^ finished_q;
+  assign finished = finished_q[GROUPS];
+  assign select = active[GROUPS];
+  assign primary = primary_q[select][GROUPS];
+  assign neighbor = neighbor_q[select][GROUPS];
+  assign neighbor_up = bank_up[select];
+  assign other_neighbor = next_primary[select];
+  assign backup = backup_found_q[select];
+  assign tunnel = tunnel_q[select][GROUPS];
+  assign tunnel_used = backup & tunnel != '0;
+  assign other_tunnel = next_backup[select];
   assign header = header_q[select];
 
   // STEP
@@ -126,17 +147,10 @@ module bier_engine
   logic            emits;
   logic            advance;
   (* keep *) logic valid;
-  logic            other_neighbor;
-  logic            other_tunnel;
 
   assign emits = primary ? neighbor_up : tunnel_used;
   assign advance = grant | ~emits;
   assign valid = rst_n & grant & emits;
-
-  // A bit bound elsewhere differs from the chosen ID in some ID bit, so this test needs no
-  // compare over all 256 positions and the last step is known soon after the search.
-  assign other_neighbor = |(neighbor & neighbor_zero | ~neighbor & neighbor_one);
-  assign other_tunnel = |(tunnel & tunnel_zero | ~tunnel & tunnel_one);
 
   assign finish = primary ? grant & neighbor_up & ~backup & ~other_neighbor
                           : backup & advance & ~other_tunnel;
@@ -150,31 +164,73 @@ module bier_engine
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int b = 0; b < BITS; b++) begin
-        clear_primary[j][b] = (active_q[b / GROUP] == j[0]) & advance & bank_same_neighbor[j][b];
-        clear_backup[j][b] = (active_q[b / GROUP] == j[0]) & ~primary & advance & bank_same_tunnel[j][b];
-        move_backup[j][b] = (active_q[b / GROUP] == j[0]) & primary & ~neighbor_up & bank_same_neighbor[j][b];
+        clear_primary[j][b] = (active[b / GROUP] == j[0]) & advance & same_neighbor[j][b];
+        clear_backup[j][b] = (active[b / GROUP] == j[0]) & ~primary & advance & same_tunnel[j][b];
+        move_backup[j][b] = (active[b / GROUP] == j[0]) & primary & ~neighbor_up & same_neighbor[j][b];
       end
     end
   end
 
-  // A bank is loaded only when its packet has finished, so its backup bits are already 0.
+  // NEXT IDS
+  // The primary search moves on with every step of the primary phase. The backup search moves
+  // on when a down neighbor's bits join the backup bits, and with every step of the backup
+  // phase. A loaded bank starts from the ID of its lowest bit, which the slice finds next to
+  // the planes.
+  logic [1:0] loading;
+  logic [1:0] step_primary;
+  logic [1:0] step_backup;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      loading[j] = load & fill_q == j[0];
+      step_primary[j] = select == j[0] & primary & advance;
+      step_backup[j] = select == j[0] & (primary ? ~neighbor_up : backup & advance);
+    end
+  end
+
+  // Only the phase, search and bank registers take the reset. The bits and IDs of a bank count
+  // only while its phase registers say so, and a load clears the backup bits. A loaded BitString
+  // is never 0, since the queue drops those at its head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remaining_q <= '0;
-      backup_q <= '0;
+      primary_q <= '0;
+      backup_found_q <= '0;
       fill_q <= 1'b0;
       active_q <= '0;
+      finished_q <= '0;
     end else begin
       for (int j = 0; j < 2; j++) begin
-        if (load && fill_q == j[0]) begin
-          remaining_q[j] <= load_bitstring;
-        end else begin
-          remaining_q[j] <= remaining_q[j] & ~clear_primary[j];
+        if (loading[j]) begin
+          primary_q[j] <= '1;
+        end else if (step_primary[j]) begin
+          primary_q[j] <= {SELECTS{next_primary[j]}};
         end
-        backup_q[j] <= backup_q[j] & ~clear_backup[j] | remaining_q[j] & move_backup[j];
+        if (step_backup[j]) begin
+          backup_found_q[j] <= next_backup[j];
+        end
       end
       fill_q <= fill_q ^ load;
-      active_q <= active_q ^ {SELECTS{finish}};
+      active_q <= active;
+      finished_q <= {SELECTS{finish}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      if (loading[j]) begin
+        remaining_q[j] <= load_bitstring;
+        backup_q[j] <= '0;
+        neighbor_q[j] <= {SELECTS{load_neighbor}};
+      end else begin
+        remaining_q[j] <= remaining_q[j] & ~clear_primary[j];
+        backup_q[j] <= backup_q[j] & ~clear_backup[j] | remaining_q[j] & move_backup[j];
+        if (step_primary[j]) begin
+          neighbor_q[j] <= {SELECTS{next_neighbor[j]}};
+        end
+      end
+      if (step_backup[j]) begin
+        tunnel_q[j] <= {SELECTS{next_tunnel[j]}};
+      end
     end
   end
 
@@ -193,7 +249,7 @@ module bier_engine
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      if (load && fill_q == j[0]) begin
+      if (loading[j]) begin
         nbr_q[j] <= load_nbr;
         tun_q[j] <= load_tun;
         header_q[j] <= load_header;
@@ -202,23 +258,19 @@ module bier_engine
   end
 
   // COPY MASK
-  // The mask is a sum of terms whose early parts (bank, phase, bit) are formed first, so that
-  // only the compares arrive late.
-  logic [1:0][BITS-1:0] primary_bits;
-  logic [1:0][BITS-1:0] backup_bits;
+  logic [1:0][BITS-1:0] bank_take;
   logic [BITS-1:0]      take;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int b = 0; b < BITS; b++) begin
-        primary_bits[j][b] = (active_q[b / GROUP] == j[0]) & primary & remaining_q[j][b];
-        backup_bits[j][b] = (active_q[b / GROUP] == j[0]) & ~primary & backup_q[j][b];
+        bank_take[j][b] = primary_q[j][b / GROUP] ? remaining_q[j][b] & same_neighbor[j][b]
+                                       : backup_q[j][b] & same_tunnel[j][b];
       end
     end
-    take = primary_bits[0] & bank_same_neighbor[0]
-         | primary_bits[1] & bank_same_neighbor[1]
-         | backup_bits[0] & bank_same_tunnel[0]
-         | backup_bits[1] & bank_same_tunnel[1];
+    for (int b = 0; b < BITS; b++) begin
+      take[b] = bank_take[active[b / GROUP]][b];
+    end
   end
 
   // COPY REGISTER

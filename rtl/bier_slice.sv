@@ -39,8 +39,9 @@ module bier_slice
   logic              head_valid;
   logic              head_zero;
   logic [ROW_W-1:0]  head_row;
-  logic [1:0]        head_slot;
-  logic [1:0]        load_slot_q;
+  logic [8:0][3:0]   head_select;
+  logic [BITS-1:0]   head_bitstring;
+  logic [8:0][3:0]   load_select_q;
   logic [BITS-1:0]   load_bitstring;
   logic [HEADER-1:0] load_header;
 
@@ -55,8 +56,9 @@ module bier_slice
     .head_valid     (head_valid),
     .head_zero      (head_zero),
     .head_row       (head_row),
-    .head_slot      (head_slot),
-    .read_slot      (load_slot_q),
+    .head_select    (head_select),
+    .head_bitstring (head_bitstring),
+    .read_select    (load_select_q),
     .read_bitstring (load_bitstring),
     .read_header    (load_header)
   );
@@ -66,7 +68,8 @@ module bier_slice
   logic                        tw_write;
   logic [ROW_W-1:0]            tw_address;
   logic [PLANES-1:0][BITS-1:0] plane_rdata;
-  logic [PLANES-1:0][BITS-1:0] plane_wdata;
+  logic [7:0]                  tw_position;
+  logic [PLANES-1:0]           tw_value;
 
   bier_table_write u_table_write (
     .clk          (clk),
@@ -76,15 +79,20 @@ module bier_slice
     .tw_bit       (tw_bit),
     .tw_nbr       (tw_nbr),
     .tw_tun       (tw_tun),
-    .read_planes  (plane_rdata),
     .read         (tw_read),
     .write        (tw_write),
     .row          (tw_address),
-    .write_planes (plane_wdata)
+    .position     (tw_position),
+    .value        (tw_value)
   );
 
   // ENGINE CHOICE
+  // An engine's count of packets takes its finishes one cycle late, from the engine's finish
+  // register, and the true count subtracts that register again. The finish term thus ends at
+  // flops inside the engine.
   logic [ENGINES-1:0][1:0] occupancy_q;
+  logic [ENGINES-1:0]      finished;
+  logic [ENGINES-1:0][1:0] occupancy;
   logic [ENGINES-1:0]      target;
   logic                    fetch;
 
@@ -93,8 +101,9 @@ module bier_slice
     fewest = 2'd2;
     target = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (occupancy_q[e] < fewest) begin
-        fewest = occupancy_q[e];
+      occupancy[e] = occupancy_q[e] - 2'(finished[e]);
+      if (occupancy[e] < fewest) begin
+        fewest = occupancy[e];
         target = '0;
         target[e] = 1'b1;
       end
@@ -106,66 +115,96 @@ module bier_slice
 
   // ROW PLANES
   // Planes 0 to 4 hold the neighbor ID bits of each bit position, planes 5 to 8 its tunnel ID
-  // bits. A fetch and both halves of a table write use all nine planes together. The reset
-  // blocks every access, so that no row is written from the state found at power-up.
+  // bits. A fetch and both halves of a table write use all nine planes together. The head's row
+  // is read whenever the queue holds a descriptor, so that the enable does not wait for the
+  // engine choice. The reset blocks every access, so that no row is written from the state
+  // found at power-up.
   logic             sram_ce;
   logic             sram_we;
   logic [ROW_W-1:0] sram_addr;
 
-  assign sram_ce = rst_n & (fetch | tw_read | tw_write);
+  assign sram_ce = rst_n & (head_valid | tw_read | tw_write);
   assign sram_we = tw_write;
   assign sram_addr = tw_read | tw_write ? tw_address : head_row;
 
+  // FIRST NEIGHBOR OF A LOAD
+  // A loaded packet starts from the neighbor ID of its lowest bit. The bit's position is found at
+  // the queue head and registered every cycle, so that in the cycle after a fetch it belongs to
+  // the fetched packet. Each neighbor plane's wrapper then reads its ID bit at that position.
+  logic [BITS-1:0][7:0] bit_positions;
+  logic [7:0]           head_lowest;
+  logic [7:0]           load_lowest_q;
+  logic [NBR_W-1:0]     load_neighbor;
+
+  for (genvar b = 0; b < BITS; b++) begin : g_position
+    assign bit_positions[b] = 8'(b);
+  end
+
+  bier_lowest_id #(
+    .BITS (BITS),
+    .ID_W (8)
+  ) u_lowest_bit (
+    .ids   (bit_positions),
+    .bits  (head_bitstring),
+    .found (),
+    .id    (head_lowest)
+  );
+
+  always_ff @(posedge clk) begin
+    load_lowest_q <= head_lowest;
+  end
+
   for (genvar k = 0; k < PLANES; k++) begin : g_plane
-    bier_sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (plane_wdata[k]),
-      .rdata (plane_rdata[k])
+    logic read_value;
+
+    bier_sram_64x256 #(
+      .READ_POSITION (k < NBR_W)
+    ) u_sram (
+      .clk            (clk),
+      .ce             (sram_ce),
+      .we             (sram_we),
+      .addr           (sram_addr),
+      .write_position (tw_position),
+      .write_value    (tw_value[k]),
+      .read_position  (load_lowest_q),
+      .rdata          (plane_rdata[k]),
+      .read_value     (read_value)
     );
+
+    if (k < NBR_W) begin : g_first
+      assign load_neighbor[k] = read_value;
+    end
   end
 
   // LOAD, OCCUPANCY AND REQUEST
   logic [ENGINES-1:0] load_q;
-  logic [ENGINES-1:0] finish;
-  logic [ENGINES-1:0] request_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_q <= '0;
       occupancy_q <= '0;
-      request_q <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        logic [1:0] occupancy_next;
-        occupancy_next = occupancy_q[e] + 2'(fetch & target[e]) - 2'(finish[e]);
         load_q[e] <= fetch & target[e];
-        occupancy_q[e] <= occupancy_next;
-        request_q[e] <= occupancy_next != '0;
+        occupancy_q[e] <= occupancy[e] + 2'(fetch & target[e]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch) begin
-      load_slot_q <= head_slot;
+      load_select_q <= head_select;
     end
   end
 
-  assign copy_req = request_q;
-
-  // LIVENESS STAGE 2
-  logic [BITS-1:0] live_q;
-
-  always_ff @(posedge clk) begin
-    live_q <= live_up;
+  for (genvar e = 0; e < ENGINES; e++) begin : g_request
+    assign copy_req[e] = occupancy[e] != '0;
   end
 
   // ENGINES
-  // A gate stays open while its engine holds a packet or a copy, and in reset, so that the
-  // synchronous reset reaches every register behind it. The reset term comes from a flop to
+  // A gate stays open while its engine holds a packet or a copy, for one cycle after a finish,
+  // so that the finish register returns to 0, and in reset, so that the synchronous reset
+  // reaches every register behind it. The reset term comes from a flop to
   // keep the reset tree off the gate enables, so the gates open from the second reset edge.
   logic               gate_reset_q;
   logic [ENGINES-1:0] drop;
@@ -178,7 +217,7 @@ module bier_slice
     logic engine_clk;
     logic engine_enable;
 
-    assign engine_enable = occupancy_q[e] != '0 | copy_valid[e] | gate_reset_q;
+    assign engine_enable = occupancy[e] != '0 | copy_valid[e] | finished[e] | gate_reset_q;
 
     bier_clock_gate u_clock_gate (
       .clk         (clk),
@@ -194,9 +233,10 @@ module bier_slice
       .load_bitstring (load_bitstring),
       .load_header    (load_header),
       .load_planes    (plane_rdata),
-      .live           (live_q),
+      .load_neighbor  (load_neighbor),
+      .live_up        (live_up),
       .grant          (copy_grant[e]),
-      .finish         (finish[e]),
+      .finished       (finished[e]),
       .drop           (drop[e]),
       .copy_valid     (copy_valid[e]),
       .copy_kind      (copy_kind[e]),

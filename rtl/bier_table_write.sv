@@ -11,18 +11,18 @@ module bier_table_write
   input  logic [7:0]                  tw_bit,
   input  logic [NBR_W-1:0]            tw_nbr,
   input  logic [TUN_W-1:0]            tw_tun,
-  input  logic [PLANES-1:0][BITS-1:0] read_planes,
   output logic                        read,
   output logic                        write,
   output logic [ROW_W-1:0]            row,
-  output logic [PLANES-1:0][BITS-1:0] write_planes
+  output logic [7:0]                  position,
+  output logic [PLANES-1:0]           value
 );
 
   // REQUEST
   logic              read_q;
   logic              write_q;
   logic [ROW_W-1:0]  row_q;
-  logic [7:0]        bit_q;
+  logic [7:0]        position_q;
   logic [PLANES-1:0] value_q;
 
   always_ff @(posedge clk) begin
@@ -38,23 +38,17 @@ module bier_table_write
   always_ff @(posedge clk) begin
     if (tw_valid) begin
       row_q <= tw_row;
-      bit_q <= tw_bit;
+      position_q <= tw_bit;
       value_q <= {tw_tun, tw_nbr};
     end
   end
 
   // The planes are read on the edge after the request and written back on the next one,
-  // so the SRAM outputs still hold the row while the write data is formed.
+  // so the SRAM outputs still hold the row while each plane's wrapper merges the new value.
   assign read = read_q;
   assign write = write_q;
   assign row = row_q;
-
-  // MERGE
-  always_comb begin
-    for (int k = 0; k < PLANES; k++) begin
-      write_planes[k] = read_planes[k];
-      write_planes[k][bit_q] = value_q[k];
-    end
-  end
+  assign position = position_q;
+  assign value = value_q;
 
 endmodule
