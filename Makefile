@@ -42,6 +42,11 @@ slice_ASYNC      :=
 slice_MAX_LAYER  := M6
 slice_PLACE_DENSITY := 0.60
 
+CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE       ?= python3
+slice_GDS_IN     :=
+
 SLICE_VIEWS      := $(BUILD)/bier_slice/views
 top_DESIGN       := bier_frr
 top_SDC          ?= constraints/bier_frr.sdc
@@ -50,6 +55,7 @@ top_MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/
 top_MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                     $(SLICE_VIEWS)/bier_slice_ss.lib
 top_BLACKBOXES   := bier_slice
+top_GDS_IN       := $(BUILD)/bier_slice/6_final.gds
 top_KEEP         :=
 top_SCAN         := 9
 top_ASYNC        := rst_n presetn
@@ -66,11 +72,15 @@ $(1)_ENV     = DESIGN=$$($(1)_DESIGN) RESULTS=$$($(1)_DIR) REPORTS=$$($(1)_DIR)/
 $(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY)
 $(1)_PNR     = env $$($(1)_ENV) $$(PNR_CMD)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
 synth-$(1):     $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
 place-$(1):     $$($(1)_DIR)/4_place.odb
+cts-$(1):       $$($(1)_DIR)/5_cts.odb
+route-$(1):     $$($(1)_DIR)/6_route.odb
+final-$(1):     $$($(1)_DIR)/6_final.odb
+gds-$(1):       $$($(1)_DIR)/6_final.gds
 picture-$(1):   $$($(1)_DIR)/place.png
 
 # synthesis
@@ -108,6 +118,40 @@ $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/3_pdn.odb $$($(1)_SDC) FORCE
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
 	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/4_place.log flow/place.tcl
+
+# clock tree
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/4_place.odb $$($(1)_SDC) FORCE
+	$$(call stamp,$$^ flow/cts.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
+
+# global and detailed routing
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_cts.odb $$($(1)_SDC) FORCE
+	$$(call stamp,$$^ flow/route.tcl flow/read_corners.tcl flow/electrical.tcl $$(ROUTE_HOOKS),$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
+	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_route.log flow/route.tcl
+
+# extraction and the final database
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
+	$$(call stamp,$$^ flow/final.tcl flow/read_corners.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
+	$$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_final.log flow/final.tcl
+
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb
+
+# GDS: the cells' and blocks' layouts merged under the routed DEF
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def $$($(1)_GDS_IN)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $$($(1)_DIR)/klayout.lyt --reference-dir $$($(1)_DIR) \
+	    --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$$($(1)_DESIGN) -rd in_def=$$< \
+	    -rd in_files="$$(CELL_GDS) $$($(1)_GDS_IN)" -rd seal_file= -rd out_file=$$@ \
+	    -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= \
+	    -r $$(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -n 20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
 
 # picture of the placed level
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/4_place.odb flow/picture.tcl

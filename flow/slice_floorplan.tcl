@@ -147,6 +147,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.} $name -> engine]} {
     set band engine_$engine
+  } elseif {[regexp {^g_engine\\?\[(\d+)\\?\]\.u_clock_gate\.} $name -> engine]} {
+    set band gate_$engine
   } elseif {[regexp {^g_plane\\?\[(\d+)\\?\]\.u_sram\.} $name -> plane]} {
     set band plane_$plane
   } elseif {[string match u_fifo.* $name] || [string match SDFH* [$master getName]]} {
@@ -199,6 +201,7 @@ set column_right [expr {$column_right - $strip_width}]
 set column_width [expr {$column_right - $column_left}]
 
 set top $height
+set centers {}
 foreach band $bands {
   set band_height [expr {[dict get $areas $band] * 1.1 / 0.6 / $column_width}]
   set band_height [expr {ceil($band_height / $row_height) * $row_height}]
@@ -214,7 +217,26 @@ foreach band $bands {
   puts [format "%s: %d cells, %.1f um2, in (%.1f %.1f) (%.1f %.1f), %.0f%% full" $band \
     [llength [dict get $members $band]] [dict get $areas $band] $column_left $bottom $column_right $top \
     [expr {100 * [dict get $areas $band] / ($column_width * $band_height)}]]
+  dict set centers $band [list [expr {($column_left + $column_right) / 2}] [expr {($bottom + $top) / 2}]]
   set top $bottom
+}
+
+# CLOCK GATES
+# Each engine's clock gate stands at the center of its band, so that the tree
+# behind it reaches the band's registers evenly.
+dict for {band center} $centers {
+  if {![regexp {^engine_(\d+)$} $band -> engine]} {
+    continue
+  }
+  lassign $center x y
+  set region [odb::dbRegion_create $block gate_$engine]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($x - 5) * $dbu)}] [expr {round(($y - 5) * $dbu)}] \
+    [expr {round(($x + 5) * $dbu)}] [expr {round(($y + 5) * $dbu)}]
+  set group [odb::dbGroup_create $region gate_$engine]
+  foreach inst [dict get $members gate_$engine] {
+    $group addInst $inst
+  }
 }
 
 # PINS

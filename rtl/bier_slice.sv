@@ -202,9 +202,11 @@ module bier_slice
   end
 
   // ENGINES
-  // A gate stays open while its engine holds a packet or a copy, for one cycle after a finish,
-  // so that the finish register returns to 0, and in reset, so that the synchronous reset
-  // reaches every register behind it. The reset term comes from a flop to
+  // A gate stays open while its engine's count of packets is not 0, and in reset, so that the
+  // synchronous reset reaches every register behind it. The count register takes a finish one
+  // cycle late, so the gate stays open for the cycle after a packet's last step, in which the
+  // copy register and the finish register return to 0. The enable comes from registers outside
+  // the gate, since the gate is clocked early in the tree. The reset term comes from a flop to
   // keep the reset tree off the gate enables, so the gates open from the second reset edge.
   logic               gate_reset_q;
   logic [ENGINES-1:0] drop;
@@ -217,7 +219,7 @@ module bier_slice
     logic engine_clk;
     logic engine_enable;
 
-    assign engine_enable = occupancy[e] != '0 | copy_valid[e] | finished[e] | gate_reset_q;
+    assign engine_enable = occupancy_q[e] != '0 | gate_reset_q;
 
     bier_clock_gate u_clock_gate (
       .clk         (clk),
