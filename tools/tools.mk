@@ -19,3 +19,5 @@ PNR_LOG       = -log
 HOOK_DIR := tools/hooks
 PNR_HOOKS = $(HOOK_DIR)/place_reports.tcl
 export PLACE_POST_HOOK := $(HOOK_DIR)/place_reports.tcl
+export ROUTE_POST_HOOK := $(HOOK_DIR)/route_repair.tcl
+ROUTE_HOOKS = $(HOOK_DIR)/route_repair.tcl
