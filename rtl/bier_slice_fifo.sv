@@ -58,8 +58,11 @@ module bier_slice_fifo
     end
   end
 
+  // The entry under the write pointer takes the port's data in every cycle with room, whether
+  // or not a descriptor is pushed, so that desc_valid reaches only the pointers and not the
+  // enables of the entry flops. An entry counts only once the pointer has passed it.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_q) begin
       bitstring_q[write_q] <= push_bitstring;
       header_q[write_q] <= push_header;
       zero_q[write_q] <= push_bitstring == '0;
