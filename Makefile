@@ -133,8 +133,15 @@ $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_cts.odb $$($(1)_SDC) FORCE
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_route.log flow/route.tcl
 
+# hold repair on extracted wires, and fillers
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
+	$$(call stamp,$$^ flow/eco.tcl flow/read_corners.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
+	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
+
 # extraction and the final database
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_eco.odb $$($(1)_SDC) FORCE
 	$$(call stamp,$$^ flow/final.tcl flow/read_corners.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
@@ -163,17 +170,67 @@ endef
 $(eval $(call LEVEL_RULES,slice))
 $(eval $(call LEVEL_RULES,top))
 
-slice: place-slice
-top: place-top
+# FLAT TIMING AND CLOCK TREE
+# The top is timed with the slice netlist linked in each of its four places,
+# each read from the slice's own SPEF. Only the SRAM views join the cells,
+# so the slice's timing views stay out.
+FLAT_DIR           := $(BUILD)/flat
+FLAT_FAIL_ON_SLACK ?= 1
+FLAT_LIBS          := $(slice_MACRO_LIBS) $(filter $(PLATFORM_DIR)/%,$(top_MACRO_LIBS))
+SLICE_FINAL        := $(slice_DIR)/6_final.v $(slice_DIR)/6_final.spef
+TOP_FINAL          := $(top_DIR)/6_final.v $(top_DIR)/6_final.spef
+slice_FLAT_ENV      = DESIGN=$(slice_DESIGN) NETLIST=$(slice_DIR)/6_final.v SPEF_FILE=$(slice_DIR)/6_final.spef \
+                      SDC_FILE=$(slice_SDC) MACRO_LIBS="$(slice_MACRO_LIBS)"
+top_FLAT_ENV        = DESIGN=$(top_DESIGN) NETLIST=$(top_DIR)/6_final.v SPEF_FILE=$(top_DIR)/6_final.spef \
+                      SLICE_NETLIST=$(slice_DIR)/6_final.v SLICE_SPEF=$(slice_DIR)/6_final.spef \
+                      SDC_FILE=$(top_SDC) MACRO_LIBS="$(FLAT_LIBS)"
+
+.PHONY: flat-timing clocks-slice clocks-top
+flat-timing: $(TOP_FINAL) $(SLICE_FINAL) $(top_SDC)
+	mkdir -p $(FLAT_DIR)
+	env $(top_FLAT_ENV) REPORT=$(FLAT_DIR)/flat_timing.rpt FAIL_ON_SLACK=$(FLAT_FAIL_ON_SLACK) \
+	    $(PNR_CMD) $(PNR_LOG) $(FLAT_DIR)/flat_timing.log flow/flat_timing.tcl
+
+clocks-slice: $(SLICE_FINAL) $(slice_SDC)
+	mkdir -p $(FLAT_DIR)
+	env $(slice_FLAT_ENV) $(PNR_CMD) $(PNR_LOG) $(FLAT_DIR)/clocks_slice.log flow/clocks.tcl
+
+clocks-top: $(TOP_FINAL) $(SLICE_FINAL) $(top_SDC)
+	mkdir -p $(FLAT_DIR)
+	env $(top_FLAT_ENV) $(PNR_CMD) $(PNR_LOG) $(FLAT_DIR)/clocks_top.log flow/clocks.tcl
+
+# EQUIVALENCE
+# Each netlist of a level against the RTL. The stamp is written only on a pass.
+EQUIVALENCE := tools/equivalence.sh
+
+define EQUIVALENCE_RULES
+.PHONY: equivalence-$(1)-$(2)
+equivalence-$(1)-$(2): $$($(1)_DIR)/equivalence/$(2)/pass
+
+$$($(1)_DIR)/equivalence/$(2)/pass: $$($(1)_DIR)/$(2).v $$($(1)_RTL) $$($(1)_MACRO_LIBS) \
+    designs/$$($(1)_DESIGN).json $(EQUIVALENCE) tools/equivalence_files.py
+	rm -f $$@
+	THREADS=$$(THREADS) $(EQUIVALENCE) $(1) $$< $$(@D)
+	touch $$@
+endef
+
+$(foreach level,slice top,$(foreach netlist,1_synth 4_place 6_final,$(eval $(call EQUIVALENCE_RULES,$(level),$(netlist)))))
+
+.PHONY: equivalence-slice equivalence-top
+equivalence-slice: equivalence-slice-6_final
+equivalence-top: equivalence-top-6_final
+
+slice: gds-slice
+top: gds-top
 pictures: picture-slice picture-top
 
 # SLICE VIEWS FOR THE TOP
-# LEF abstract and one Liberty view per corner, from the placed slice, each
-# corner in a session of its own.
+# LEF abstract and one Liberty view per corner, from the routed and extracted
+# slice, each corner in a session of its own.
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)/bier_slice.lef
 
-$(slice_DIR)/stamps/views: $(slice_DIR)/4_place.odb $(slice_SDC) FORCE
+$(slice_DIR)/stamps/views: $(slice_DIR)/6_final.odb $(slice_DIR)/6_final.spef $(slice_SDC) FORCE
 	$(call stamp,$^ flow/slice_views.tcl flow/read_libraries.tcl,$(PNR_VERSION) $(THREADS) $(slice_ENV))
 
 $(SLICE_VIEWS)/bier_slice.lef: $(slice_DIR)/stamps/views
@@ -183,3 +240,30 @@ $(SLICE_VIEWS)/bier_slice.lef: $(slice_DIR)/stamps/views
 $(SLICE_VIEWS)/bier_slice_ss.lib $(SLICE_VIEWS)/bier_slice_tt.lib $(SLICE_VIEWS)/bier_slice_ff.lib: $(SLICE_VIEWS)/bier_slice.lef
 
 include flow/ci.mk
+
+# OWN CHECKS
+# Scan shift through every chain, the four-state check after reset and the
+# SLVT share, on each level's latest netlist or layout.
+CHECKS        := $(BUILD)/checks
+slice_NETLIST  = $(firstword $(wildcard $(slice_DIR)/6_final.v) $(slice_DIR)/4_place.v)
+top_NETLIST    = $(firstword $(wildcard $(top_DIR)/6_final.v) $(top_DIR)/4_place.v)
+slice_LAYOUT   = $(firstword $(wildcard $(slice_DIR)/6_final.def) $(slice_DIR)/4_place.def)
+top_LAYOUT     = $(firstword $(wildcard $(top_DIR)/6_final.def) $(top_DIR)/4_place.def)
+
+.PHONY: checks scan-slice scan-top reset-x-top reset-x-slice vt-share
+checks: scan-slice scan-top reset-x-top reset-x-slice vt-share
+
+scan-slice:
+	python3 scripts/check_scan.py $(slice_NETLIST) --chains $(slice_SCAN) --out $(CHECKS)/scan-slice
+
+scan-top:
+	python3 scripts/check_scan.py $(top_NETLIST) --slice $(slice_NETLIST) --chains $(top_SCAN) --out $(CHECKS)/scan-top
+
+reset-x-top:
+	python3 scripts/check_reset_x.py top --out $(CHECKS)/reset-x-top
+
+reset-x-slice:
+	python3 scripts/check_reset_x.py slice --netlist $(slice_NETLIST) --out $(CHECKS)/reset-x-slice
+
+vt-share:
+	python3 scripts/check_vt_share.py --slice $(slice_LAYOUT) --top $(top_LAYOUT)

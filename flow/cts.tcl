@@ -32,7 +32,7 @@ estimate_parasitics -placement
 repair_electrical
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -131,11 +131,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # use after 10% growth in repair and clock tree. The descriptor queue and the
 # slice's own registers (engine choice, requests, liveness, table write),
 # which serve both engines and drive the SRAMs' enable and address, get a
-# band between them. With one engine the middle band lies north of it. The
-# bands hang from the north edge, under the pins; other cells may enter them.
-# Each plane's wrapper logic (the merge of a table write and the read of one
-# position) works on the plane's late read data, so it gets a strip beside
-# the plane's pins, at most 30% full and at least 8 um wide for repair.
+# band of their own, sized for 35% since the queue's wires to both engines
+# start there. Each plane's wrapper logic (the merge of a table write and the
+# read of one position) works on the plane's late read data, so it gets a
+# strip beside the plane's pins, at most 30% full and at least 8 um wide for
+# repair. Other cells may enter all these regions.
 set members {}
 set areas {}
 foreach inst [$block getInsts] {
@@ -162,12 +162,6 @@ foreach inst [$block getInsts] {
   }
   dict set areas $band [expr {[dict get $areas $band] + $area}]
 }
-if {[dict exists $members engine_1]} {
-  set bands {engine_0 middle engine_1}
-} else {
-  set bands {middle engine_0}
-}
-
 set column_left [expr {$sram_width + $halo}]
 set column_right [expr {$width - $sram_width - $halo}]
 set column_width [expr {$column_right - $column_left}]
@@ -200,25 +194,41 @@ set column_left [expr {$column_left + $strip_width}]
 set column_right [expr {$column_right - $strip_width}]
 set column_width [expr {$column_right - $column_left}]
 
-set top $height
-set centers {}
-foreach band $bands {
-  set band_height [expr {[dict get $areas $band] * 1.1 / 0.6 / $column_width}]
-  set band_height [expr {ceil($band_height / $row_height) * $row_height}]
-  set bottom [expr {$top - $band_height}]
+# The middle band takes the whole column under the pins, and the engines
+# stand side by side below it, so that no engine's wires to the pins cross
+# the other engine.
+proc make_band {block dbu band cells area left bottom right top} {
   set region [odb::dbRegion_create $block $band]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($column_left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($column_right * $dbu)}] [expr {round($top * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
   set group [odb::dbGroup_create $region $band]
-  foreach inst [dict get $members $band] {
+  foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "%s: %d cells, %.1f um2, in (%.1f %.1f) (%.1f %.1f), %.0f%% full" $band \
-    [llength [dict get $members $band]] [dict get $areas $band] $column_left $bottom $column_right $top \
-    [expr {100 * [dict get $areas $band] / ($column_width * $band_height)}]]
-  dict set centers $band [list [expr {($column_left + $column_right) / 2}] [expr {($bottom + $top) / 2}]]
-  set top $bottom
+  puts [format "%s: %d cells, %.1f um2, in (%.1f %.1f) (%.1f %.1f), %.0f%% full" $band [llength $cells] \
+    $area $left $bottom $right $top [expr {100 * $area / (($right - $left) * ($top - $bottom))}]]
+}
+
+set middle_height [expr {[dict get $areas middle] * 1.1 / 0.35 / $column_width}]
+set middle_height [expr {ceil($middle_height / $row_height) * $row_height}]
+set middle_bottom [expr {$height - $middle_height}]
+make_band $block $dbu middle [dict get $members middle] [dict get $areas middle] \
+  $column_left $middle_bottom $column_right $height
+
+set engines [expr {[dict exists $members engine_1] ? 2 : 1}]
+set engine_width [expr {$column_width / $engines}]
+set centers {}
+for {set engine 0} {$engine < $engines} {incr engine} {
+  set band engine_$engine
+  set left [expr {$column_left + $engine * $engine_width}]
+  set right [expr {$left + $engine_width}]
+  set band_height [expr {[dict get $areas $band] * 1.1 / 0.6 / $engine_width}]
+  set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+  set bottom [expr {max($middle_bottom - $band_height, 0.0)}]
+  make_band $block $dbu $band [dict get $members $band] [dict get $areas $band] \
+    $left $bottom $right $middle_bottom
+  dict set centers $band [list [expr {($left + $right) / 2}] [expr {($bottom + $middle_bottom) / 2}]]
 }
 
 # CLOCK GATES
@@ -287,16 +297,42 @@ if {$grouped != [llength [$block getBTerms]]} {
 
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 
+# Each group's share of the edge follows its pin count, at least 8 um so
+# that a small group spans a gap between straps.
 set edge_margin 2.0
 set span [expr {$width - 2 * $edge_margin}]
+set least 8.0
+set small 0
+set large_pins 0
+foreach group $groups {
+  if {$span * [llength $group] / double($grouped - 1) < $least} {
+    incr small
+  } else {
+    incr large_pins [llength $group]
+  }
+}
 set start $edge_margin
 foreach group $groups {
-  set end [expr {$start + $span * [llength $group] / double($grouped - 1)}]
+  set share [expr {($span - $small * $least) * [llength $group] / double($large_pins)}]
+  if {$span * [llength $group] / double($grouped - 1) < $least} {
+    set share $least
+  }
+  set end [expr {$start + $share}]
   set_io_pin_constraint -pin_names $group -region [format "top:%.3f-%.3f" $start $end]
-  set_io_pin_constraint -pin_names $group -group -order
   set start $end
 }
-place_pins -hor_layers M4 -ver_layers {M3 M5}
+# Pins on the north edge stay clear of the power grid's M5 straps (a pair
+# every 5.4 um from 0.3 um), which the grid draws later over whatever is
+# there, and of the M2-to-M5 via stacks under them, whose M3 pads end on the
+# edge's rail. Within its region a group is ordered by the placer, on M3 and
+# M5 in turn.
+set excluded {}
+for {set x 0.3} {$x < $width} {set x [expr {$x + 5.4}]} {
+  set from [expr {max($x - 0.35, 0.0)}]
+  set to [expr {min($x + 0.45, $width)}]
+  lappend excluded -exclude [format "top:%.3f-%.3f" $from $to]
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} {*}$excluded
 
 report_design_area
 write_db $::env(RESULTS)/2_floorplan.odb

@@ -1,5 +1,6 @@
 source flow/read_libraries.tcl
-read_db $::env(RESULTS)/4_place.odb
+read_db $::env(RESULTS)/6_final.odb
+set ::clock_tree_built 1
 
 set views $::env(VIEWS)
 set corner [string tolower $corner]
@@ -23,7 +24,7 @@ close $target
 read_sdc $sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS)/6_final.spef
 
 # VIEWS
 write_timing_model -library_name bier_slice_$corner -cell_name bier_slice $views/bier_slice_$corner.lib

@@ -1,0 +1,29 @@
+source flow/read_corners.tcl
+read_db $::env(RESULTS)/6_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set reports $::env(REPORTS)
+set top_layer $::env(MAX_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDFL* ICG* DHL* DLL*}
+
+# HOLD ON EXTRACTED WIRES
+# A full extraction in a session of its own can show hold misses that the
+# repair of the routing stage, on its own quicker extraction, did not see
+# (the SRAM inputs at the fast corner). They get buffers, and the changed
+# nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# FILLERS
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+check_placement -verbose
+
+write_db $::env(RESULTS)/6_eco.odb
