@@ -931,8 +931,8 @@ def vector_lines(stimulus, outcome):
     for live in stimulus.lives:
         timed.append((clk_time(live.when), 1, record(TYPE_LIVE, live.when, 0, live.value)))
     for apb in stimulus.apbs:
-        payload = (apb.address << 96) | (apb.data << 64) | (apb.read_data << 32)
-        payload |= (int(apb.compare) << 1) | apb.error
+        payload = (apb.complete_edge << 112) | (apb.address << 96) | (apb.data << 64) | (apb.read_data << 32)
+        payload |= (1 << 2) | (int(apb.compare) << 1) | apb.error
         timed.append((pclk_time(apb.when), 2, record(TYPE_APB, apb.when, int(apb.write), payload)))
     for accept in outcome.accepts:
         timed.append((clk_time(accept.when), 3, record(TYPE_ACCEPT, accept.when, accept.slice, 0)))

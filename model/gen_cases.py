@@ -356,36 +356,95 @@ def directed():
 
 
 # RANDOM TRAFFIC AGAINST RANDOM LIVENESS
+def random_tunnel(chance):
+    return 0 if chance.percent(15) else chance.between(1, 15)
+
+
+HEAVY_PACKETS = {1: 20, 2: 50}
+
+
 def random_traffic(seed):
     case = Case(f"random_{seed}", 100 + seed)
     chance = case.chance
-    subdomains = chance.subset(range(8), 2)
-    rows = [subdomain * 8 + chance.below(8) for subdomain in subdomains]
-    for row in rows:
-        positions = sorted(chance.subset(range(256), 36))
-        neighbors = chance.subset(range(32), 10)
-        tunnels = [0] + chance.subset(range(1, 16), 3)
-        for bit in positions:
-            case.bind(row, bit, chance.pick(neighbors), chance.pick(tunnels))
-    case.write_egress(share=65)
+    if seed == 1:
+        # Every position of one row is bound, so each engine bank meets every bit position.
+        rows = [chance.below(64)]
+        for bit in range(256):
+            case.bind(rows[0], bit, chance.below(32), random_tunnel(chance))
+        case.write_egress(share=65)
+    else:
+        # One row per sub-domain with each neighbor once, so the traffic uses every liveness bit.
+        rows = [subdomain * 8 + chance.below(8) for subdomain in range(8)]
+        for row in rows:
+            for neighbor, bit in enumerate(chance.subset(range(256), 32)):
+                case.bind(row, bit, neighbor, random_tunnel(chance))
+        case.write_egress(share=20)
+    pairs = sorted({(row >> 3, neighbor) for row in rows for neighbor in case.neighbors_of(row)})
 
+    def packet_bits(row):
+        if chance.percent(4):
+            return 0
+        if seed == 1:
+            shape = chance.below(4)
+            if shape == 0:
+                return case.random_bits(row, 8)
+            if shape == 1:
+                return chance.bits(256) & chance.bits(256)
+            return ALL_BITS if shape == 2 and chance.percent(20) else chance.bits(256)
+        return case.random_bits(row, chance.pick((16, 32, 32)))
+
+    # heavy load on all slices
     start = case.apb_idle_edge()
-    stop = start + 440
+    stop = start + 700
     for slice_index in range(4):
         cursor = start + chance.below(4)
-        while cursor < stop:
+        for _ in range(HEAVY_PACKETS[seed]):
             row = chance.pick(rows)
-            bits = 0 if chance.percent(4) else case.random_bits(row, chance.pick((3, 8, 36)))
-            case.desc(slice_index, cursor, row, bits)
-            cursor += chance.between(0, 12)
+            case.desc(slice_index, cursor, row, packet_bits(row))
+            cursor += chance.between(0, 2 * 700 // HEAVY_PACKETS[seed])
+
+    # Liveness either flips a few neighbors or takes a new random pattern with nearly half of them down.
     cursor = start
     while cursor < stop:
-        case.flip_live(cursor, rows, chance.between(1, 3))
+        if chance.percent(50):
+            case.flip_live(cursor, rows, chance.between(1, 3))
+        else:
+            value = ALL_BITS
+            for subdomain, neighbor in pairs:
+                if chance.percent(45):
+                    value &= ~live_bit(subdomain, neighbor)
+            case.live(cursor, value)
         cursor += chance.between(6, 40)
+
+    # Light load keeps fewer than four engines busy, so that the grant order follows the arbiter pointer.
+    light = stop + 400
+    for slice_index in range(4):
+        cursor = light + chance.below(20)
+        while cursor < light + 800:
+            row = chance.pick(rows)
+            case.desc(slice_index, cursor, row, case.random_bits(row, 1))
+            cursor += chance.between(2, 30)
+
+    # Single positions back to back, twice each per slice and mostly behind down neighbors, make each
+    # position the first and only bit of a search in many engine banks.
+    if seed == 1:
+        sweep = light + 1000
+        for slice_index in range(4):
+            for _ in range(2):
+                for bit in chance.subset(range(256), 256):
+                    case.desc(slice_index, sweep, rows[0], 1 << bit)
+        cursor = sweep
+        while cursor < sweep + 600:
+            value = ALL_BITS
+            for subdomain, neighbor in pairs:
+                if chance.percent(65):
+                    value &= ~live_bit(subdomain, neighbor)
+            case.live(cursor, value)
+            cursor += chance.between(8, 24)
 
     # status traffic and egress rewrites during the run
     edge = first_pclk_edge_after(clk_time(start))
-    while pclk_time(edge) < clk_time(stop):
+    while pclk_time(edge) < clk_time(light + 800):
         choice = chance.below(4)
         if choice == 0:
             case.read(STATUS, edge)
@@ -398,6 +457,26 @@ def random_traffic(seed):
             subdomain, tunnel = chance.pick(sorted(case.tunnels))
             case.write_tunnel(subdomain, tunnel, case.tunnel_value(), edge)
         edge = case.apb_free + chance.below(3)
+    if seed == 1:
+        # Every position is bound again with each ID bit inverted, since a table write merges the new
+        # value into the old row, and one more sweep runs on the new row.
+        case.apb_free = max(case.apb_free, first_pclk_edge_after(clk_time(sweep + 800)))
+        for bit in range(256):
+            neighbor, tunnel = case.bindings[rows[0]][bit]
+            case.bind(rows[0], bit, neighbor ^ 0x1F, tunnel ^ 0xF)
+        sweep = case.apb_idle_edge()
+        for slice_index in range(4):
+            for bit in chance.subset(range(256), 256):
+                case.desc(slice_index, sweep, rows[0], 1 << bit)
+        cursor = sweep
+        while cursor < sweep + 300:
+            value = ALL_BITS
+            for subdomain, neighbor in pairs:
+                if chance.percent(50):
+                    value &= ~live_bit(subdomain, neighbor)
+            case.live(cursor, value)
+            cursor += chance.between(8, 24)
+
     case.read(STATUS)
     return case
 

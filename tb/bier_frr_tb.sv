@@ -503,6 +503,15 @@ module bier_frr_tb;
     line = apb_current;
     direction = "read";
 
+    // pready rises only to end an access, and an access that takes longer than its record is a failure.
+    if (reset_released[1] && apb_phase != APB_ACCESS && pready === 1'b1) begin
+      fail($sformatf("pready high outside an access after pclk edge %0d", j), -1, apb_pins());
+    end
+    if (apb_phase == APB_ACCESS && records[line][2] && j + 1 > longint'(records[line][143:112])) begin
+      fail($sformatf("APB access still open after pclk edge %0d, but its record completes at edge %0d", j,
+                     records[line][143:112]), line, apb_pins());
+    end
+
     case (apb_phase)
       APB_SETUP: begin
         penable = 1'b1;
@@ -510,10 +519,13 @@ module bier_frr_tb;
       end
       APB_ACCESS: begin
         if (pready === 1'b1) begin
+          if (records[line][592]) direction = "write";
           if (pslverr !== records[line][0] || (records[line][1] && prdata !== records[line][63:32])) begin
-            if (records[line][592]) direction = "write";
             fail($sformatf("APB %s of %h completing at pclk edge %0d differs from its record", direction,
                            records[line][111:96], j + 1), line, apb_pins());
+          end else if (records[line][2] && j + 1 != longint'(records[line][143:112])) begin
+            fail($sformatf("APB %s of %h completing at pclk edge %0d, but its record completes at edge %0d",
+                           direction, records[line][111:96], j + 1, records[line][143:112]), line, apb_pins());
           end
           apb_phase = APB_DONE;
           apb_complete_edge = j + 1;
