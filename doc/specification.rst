@@ -125,13 +125,18 @@ Descriptor FIFO
 
 Row fetch and engine assignment
     The head is fetched when an engine holds fewer than two packets and the SRAMs are not reserved by a
-    table write. All nine planes are read in one access, the head pops at the same edge, and the packet is
+    table write. The planes read the head's row in every cycle in which the FIFO holds a descriptor and no
+    table write uses them, so that their enable does not wait for the engine choice; this costs read power
+    while a head waits for an engine. All nine planes are read in one access, the head pops at the same edge, and the packet is
     committed to the engine that holds the fewest packets, the lowest index on a tie. The 2,304-bit row
     enters that engine one edge later.
 
 Engines
     An engine holds two packets, the active one and the next one, each in a bank of row, ``R`` and ``B``
-    registers. When the active packet makes its last decision the engine switches banks, so the next
+    registers. Each bank also keeps the ID of its lowest remaining primary bit and of its lowest backup bit in
+    registers, a copy per 16 bit positions, so that a decision compares the row against registers and searches
+    only for the ID of the next decision. A loaded packet takes its first ID from the row planes: the head's
+    lowest bit is found a cycle ahead, and each neighbor plane reads its ID bit at that position. When the active packet makes its last decision the engine switches banks, so the next
     packet decides on the following edge with no dead cycle between packets. The first decision of a packet
     comes two edges after its fetch at the earliest. The request of an engine (``copy_req``) is high while it
     holds a packet or has one committed to it, and its copy register is stage 3 of the copy path.
@@ -145,8 +150,9 @@ Table writes
     through neighbors and tunnels that were never configured, tunnel 0 among them.
 
 Liveness and status
-    The slice registers ``live_up`` from the liveness register of the top at its north edge (stage 2), and the
-    engines read that register. Status bit 0 is a sticky flag that a tunnel-0 drop sets and a pulse on
+    Each engine registers ``live_up`` from the liveness register of the top (stage 2), and reads its own copy.
+    The copy sits behind the engine's clock gate; the gate opens in the cycle in which a packet is loaded, one
+    cycle before the packet's first decision, so the copy is current whenever a decision reads it. Status bit 0 is a sticky flag that a tunnel-0 drop sets and a pulse on
     ``stat_clear[0]`` clears, and a set at the same edge as a clear wins. Bits 1 to 3 read 0 in the base
     revision.
 
@@ -216,8 +222,8 @@ register. Edges are given relative to the decision edge ``n`` of a copy.
      - spine, below the liveness pins
      - ``n`` - 2
    * - 2
-     - slice liveness stage
-     - north edge of each slice
+     - engine liveness stage
+     - in each engine of each slice
      - ``n`` - 1
    * - 3
      - engine copy register, holds the decision

@@ -64,3 +64,21 @@ macros).
      - n/a
      - n/a
      - 203,157, 64%
+   * - :doc:`slice_place_04`
+     - slice
+     - placement
+     - -2.4
+     - -0.004
+     - n/a
+     - n/a
+     - n/a
+     - 56.0% at the floorplan
+   * - :doc:`slice_route_01`
+     - slice
+     - routed, extracted, GDS
+     - -39.7
+     - -5.4
+     - +8.5
+     - 0
+     - 0
+     - 56.0% at the floorplan
