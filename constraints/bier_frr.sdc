@@ -53,6 +53,14 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
     # Functional: scan muxes take the functional data and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
+    # Functional: with scan_en at 0 every scan flop takes its functional input, so nothing that
+    # enters on a scan input reaches a register and no scan output is read. The slices' views
+    # still hold a check on their scan_in pins, which cannot see the case analysis inside, so
+    # these paths are cut here. The equivalence proofs hold scan_en at 0 with scan_in free, and
+    # shift mode times the same paths at 10 ns.
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_pins -quiet g_slice*/scan_in*]
+    set_false_path -to [get_ports scan_out*]
 }
 
 # PORT DRIVERS AND LOADS
