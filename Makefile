@@ -41,6 +41,9 @@ slice_SCAN       := 8
 slice_ASYNC      :=
 slice_MAX_LAYER  := M6
 slice_PLACE_DENSITY := 0.60
+slice_CLOCK_LAYERS := M2-M6
+slice_CLOCK_RC     := M5
+slice_CLOCK_NDR    :=
 
 CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -61,6 +64,9 @@ top_SCAN         := 9
 top_ASYNC        := rst_n presetn
 top_MAX_LAYER    := M7
 top_PLACE_DENSITY := 0.60
+top_CLOCK_LAYERS := M5-M7
+top_CLOCK_RC     := M7
+top_CLOCK_NDR    := full
 
 # STAGES OF ONE LEVEL
 # $(1): slice or top
@@ -69,7 +75,8 @@ $(1)_DIR    := $(BUILD)/$$($(1)_DESIGN)
 $(1)_RTL    := $$(call rtl_files,$$($(1)_DESIGN))
 $(1)_ENV     = DESIGN=$$($(1)_DESIGN) RESULTS=$$($(1)_DIR) REPORTS=$$($(1)_DIR)/reports \
                MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC)
-$(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY)
+$(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) \
+                 CLOCK_LAYERS=$$($(1)_CLOCK_LAYERS) CLOCK_RC=$$($(1)_CLOCK_RC) CLOCK_NDR=$$($(1)_CLOCK_NDR)
 $(1)_PNR     = env $$($(1)_ENV) $$(PNR_CMD)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
@@ -135,7 +142,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 
 # hold repair on extracted wires, and fillers
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
-	$$(call stamp,$$^ flow/eco.tcl flow/read_corners.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+	$$(call stamp,$$^ flow/eco.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
@@ -159,6 +166,12 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def $$($(1)_GDS_IN)
 	    -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/6_gds.log 2>&1 \
 	    || { tail -n 20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
+
+# picture of the routed level
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/6_final.def flow/picture.tcl
+	env DEF_FILE=$$< IMAGE=$$@ MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen $$(VIEWER) -threads $$(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+	    > $$($(1)_DIR)/logs/picture_final.log 2>&1 || { tail -n 20 $$($(1)_DIR)/logs/picture_final.log; exit 1; }
 
 # picture of the placed level
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/4_place.odb flow/picture.tcl
@@ -231,11 +244,12 @@ pictures: picture-slice picture-top
 views-slice: $(SLICE_VIEWS)/bier_slice.lef
 
 $(slice_DIR)/stamps/views: $(slice_DIR)/6_final.odb $(slice_DIR)/6_final.spef $(slice_SDC) FORCE
-	$(call stamp,$^ flow/slice_views.tcl flow/read_libraries.tcl,$(PNR_VERSION) $(THREADS) $(slice_ENV))
+	$(call stamp,$^ flow/slice_views.tcl flow/read_libraries.tcl scripts/lef_pin_access.py,$(PNR_VERSION) $(THREADS) $(slice_ENV))
 
 $(SLICE_VIEWS)/bier_slice.lef: $(slice_DIR)/stamps/views
 	mkdir -p $(SLICE_VIEWS) $(slice_DIR)/logs
 	$(foreach corner,ff tt ss,CORNER=$(corner) VIEWS=$(SLICE_VIEWS) $(slice_PNR) $(PNR_LOG) $(slice_DIR)/logs/views_$(corner).log flow/slice_views.tcl &&) true
+	python3 scripts/lef_pin_access.py $(SLICE_VIEWS)/bier_slice.lef
 
 $(SLICE_VIEWS)/bier_slice_ss.lib $(SLICE_VIEWS)/bier_slice_tt.lib $(SLICE_VIEWS)/bier_slice_ff.lib: $(SLICE_VIEWS)/bier_slice.lef
 
@@ -267,3 +281,28 @@ reset-x-slice:
 
 vt-share:
 	python3 scripts/check_vt_share.py --slice $(slice_LAYOUT) --top $(top_LAYOUT)
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, then the own checks.
+# Each step runs on whatever the one before it gave; the last line counts the
+# steps that failed.
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_STEPS := signoff-bier_slice signoff-bier_frr scan-slice scan-top reset-x-top reset-x-slice vt-share \
+                 flat-timing clocks-slice clocks-top equivalence-slice equivalence-top
+
+.PHONY: signoff signoff-bier_slice signoff-bier_frr
+signoff: gds-slice gds-top
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/$$step.log 2>&1; then echo "pass  $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$step, see $(BUILD)/$$step.log"; tail -n 3 $(BUILD)/$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+signoff-bier_slice: gds-slice
+	signoff run signoff/bier_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_slice
+
+signoff-bier_frr: gds-top
+	signoff run signoff/bier_frr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_frr

@@ -4,8 +4,8 @@
 CI_DIR      := $(BUILD)/ci
 CI_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF  := $(BUILD)/signoff-ci
-CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice \
-               flow-top early-top floorplan-top pytest
+CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice routed-slice \
+               equivalence-slice flow-top early-top floorplan-top routed-top equivalence-top pytest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -22,14 +22,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# SOURCES AND BENCH
+# SOURCES, BENCH AND MUTANTS
 ci-signoff-slice:
-	signoff run signoff/bier_slice.toml --only lock,design,bench --out $(CI_SIGNOFF)/bier_slice
+	signoff run signoff/bier_slice.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/bier_slice
 
 ci-signoff-top:
-	signoff run signoff/bier_frr.toml --only lock,design,bench --out $(CI_SIGNOFF)/bier_frr
+	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/bier_frr
 
-# FLOW, AS FAR AS IT GOES
+# FLOW AT FULL SIZE, THROUGH DETAILED ROUTING AND GDS
 ci-flow-slice:
 	$(CI_MAKE) slice
 
@@ -54,6 +54,23 @@ ci-floorplan-slice:
 ci-floorplan-top:
 	python3 scripts/check_floorplan.py top $(BUILD)/bier_frr/4_place.def \
 	    --lef $(SLICE_VIEWS)/bier_slice.lef --max-layer $(top_MAX_LAYER)
+
+# ROUTED SLACK AND ROUTER VIOLATIONS AGAINST THE PENDING LIST
+ci-routed-slice:
+	python3 scripts/check_flow.py slice --build $(BUILD)
+
+ci-routed-top:
+	python3 scripts/check_flow.py top --build $(BUILD)
+
+# EQUIVALENCE OF THE NEWEST NETLIST
+equivalence_netlists = $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.v 4_place.v 1_synth.v))
+equivalence_input = $(if $(call equivalence_netlists,$(1)),$(shell ls -t $(call equivalence_netlists,$(1)) | head -n 1),missing-$(1)-netlist)
+
+ci-equivalence-slice:
+	tools/equivalence.sh slice $(call equivalence_input,bier_slice) $(CI_DIR)/equivalence/slice
+
+ci-equivalence-top:
+	tools/equivalence.sh top $(call equivalence_input,bier_frr) $(CI_DIR)/equivalence/top
 
 # OWN TESTS
 ci-pytest:

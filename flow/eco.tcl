@@ -1,4 +1,5 @@
 source flow/read_corners.tcl
+source flow/electrical.tcl
 read_db $::env(RESULTS)/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -6,17 +7,18 @@ source $platform/setRC.tcl
 
 set reports $::env(REPORTS)
 set top_layer $::env(MAX_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDFL* ICG* DHL* DLL*}
 
-# HOLD ON EXTRACTED WIRES
-# A full extraction in a session of its own can show hold misses that the
-# repair of the routing stage, on its own quicker extraction, did not see
-# (the SRAM inputs at the fast corner). They get buffers, and the changed
-# nets are routed again.
+# SLEW AND HOLD ON EXTRACTED WIRES
+# A full extraction in a session of its own can show slew and hold misses
+# that the repair of the routing stage, on its own quicker extraction, did
+# not see (the scan enable's fan-out, the SRAM inputs at the fast corner).
+# They get buffers, and the changed nets are routed again.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 global_route -start_incremental
+repair_electrical -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

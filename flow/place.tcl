@@ -17,6 +17,13 @@ if {[info exists ::env(PLACE_PRE_HOOK)]} {
   source $::env(PLACE_PRE_HOOK)
 }
 
+# PORT BUFFERS
+# Each data port gets a buffer of its own beside its pin, so that the level's
+# wires end at one cell and a hardened slice drives the top's wires from a
+# known, strong cell. Ports under case analysis and clocks get none.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx8_ASAP7_75t_L
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
@@ -26,7 +33,7 @@ source flow/scan_stitch.tcl
 # Timing is repaired here already, ahead of the clock tree, so that the
 # placed slack tells what the logic and the floorplan allow.
 estimate_parasitics -placement
-repair_electrical
+repair_electrical -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

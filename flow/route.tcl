@@ -4,11 +4,11 @@ read_db $::env(RESULTS)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_RC)
 
 set reports $::env(REPORTS)
 set top_layer $::env(MAX_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDFL* ICGx*_ASAP7_75t_SL DHL* DLL*}
 
 # GLOBAL ROUTE
@@ -17,12 +17,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDF
 # M5) carry the most.
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3-$top_layer 0.1
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+# The top's descriptor pins crowd the west end of the spine: a few gcells
+# there may stay over capacity for detailed routing to resolve.
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose \
+  -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_electrical
+repair_electrical -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -90,8 +90,12 @@ set height [expr {max($slice_height + $spine_height, (4 * $slice_width + 4 * $ch
 set height [expr {ceil($height / 2.16) * 2.16}]
 set width [expr {2 * $height}]
 set channel [expr {min(12.0, ($width - 4 * $slice_width - $east_min) / 4)}]
-set channel [expr {floor($channel / $site_width) * $site_width}]
-set east_x [expr {4 * ($slice_width + $channel)}]
+# Slices step by a whole number of 0.144 um, a common multiple of the M3 and
+# M5 track pitches, so that the pins on their north edges stay on the top's
+# tracks.
+set slice_step [expr {floor(($slice_width + $channel) / 0.144) * 0.144}]
+set channel [expr {$slice_step - $slice_width}]
+set east_x [expr {4 * $slice_step}]
 set spine_y [expr {$slice_height}]
 puts [format "die %.3f x %.3f um, channels %.3f um, east column %.3f um, spine %.3f um" \
   $width $height $channel [expr {$width - $east_x}] [expr {$height - $spine_y}]]
@@ -101,7 +105,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # SLICES
 foreach inst $slices index {0 1 2 3} {
-  set x [expr {round($index * ($slice_width + $channel) * 1000) / 1000.0}]
+  set x [expr {round($index * $slice_step * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
@@ -146,9 +150,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 # Descriptors on the west edge beside the spine, copies on the east edge
 # beside their streams, liveness, APB and test on the north edge in the
-# order of the spine, the clock at the northeast corner. A slice's
-# descriptor pins need two layers in their share of the spine's edge, so
-# they keep their region but not their order.
+# order of the spine, the clock at the northeast corner. Each group keeps its
+# region, and the placer orders the pins within it on two layers, which the
+# gaps for the power straps leave no room to do on one.
 proc port_bits {block port {from 0} {count 0}} {
   set bits {}
   foreach bterm [$block getBTerms] {
@@ -161,11 +165,8 @@ proc port_bits {block port {from 0} {count 0}} {
   return [lsort -dictionary $bits]
 }
 
-proc pin_region {block pins region {order 1}} {
+proc pin_region {block pins region} {
   set_io_pin_constraint -pin_names $pins -region $region
-  if {$order} {
-    set_io_pin_constraint -pin_names $pins -group -order
-  }
 }
 
 set west_low [expr {$spine_y + 2}]
@@ -174,7 +175,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set pins [concat [port_bits $block desc_valid $slice 1] [port_bits $block desc_ready $slice 1] \
     [port_bits $block desc_header [expr {40 * $slice}] 40] [port_bits $block desc_bitstring [expr {256 * $slice}] 256]]
   pin_region $block $pins [format "left:%.3f-%.3f" \
-    [expr {$west_low + $slice * $west_step}] [expr {$west_low + ($slice + 1) * $west_step}]] 0
+    [expr {$west_low + $slice * $west_step}] [expr {$west_low + ($slice + 1) * $west_step}]]
 }
 
 set east_step [expr {($height - 4) / 4}]
@@ -198,7 +199,24 @@ set test [concat [port_bits $block rst_n] [port_bits $block scan_en] [port_bits 
 pin_region $block $test [format "top:%.3f-%.3f" [expr {$east_x - 5}] [expr {$east_x + 25}]]
 
 place_pin -pin_name clk -layer M7 -location [list [expr {$width - 2}] $height] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Pins keep clear of the power grid's straps, which the grid draws later
+# over whatever is there: the M5 pairs every 5.4 um from 2.7 um and the M7
+# pairs every 10.8 um from 1.0 um on the north edge, the M6 pairs every
+# 5.4 um from 0.513 um on the west and east edges. The M5 straps start 2.7 um
+# in, so that their via stacks from the rails stay clear of the side pins.
+set excluded {}
+foreach {edge length first pitch before after} [list \
+  top $width 2.7 5.4 0.35 0.45 \
+  top $width 1.0 10.8 0.4 1.84 \
+  left $height 0.513 5.4 0.3 0.95 \
+  right $height 0.513 5.4 0.3 0.95] {
+  for {set at $first} {$at < $length} {set at [expr {$at + $pitch}]} {
+    set from [expr {max($at - $before, 0.0)}]
+    set to [expr {min($at + $after, $length)}]
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} {*}$excluded
 
 source flow/scan_swap.tcl
 

@@ -82,3 +82,12 @@ macros).
      - 0
      - 0
      - 56.0% at the floorplan
+   * - :doc:`top_place_02`
+     - top
+     - placement
+     - +18.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 794.9 x 397.4 um

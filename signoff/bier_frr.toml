@@ -3,7 +3,7 @@ design = "designs/bier_frr.json"
 
 [files]
 synth = "build/bier_frr/1_synth.v"
-def = "build/bier_frr/4_place.def"
+def = "build/bier_frr/6_final.def"
 gds = "build/bier_frr/6_final.gds"
 
 # MODES

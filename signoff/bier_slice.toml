@@ -3,7 +3,7 @@ design = "designs/bier_slice.json"
 
 [files]
 synth = "build/bier_slice/1_synth.v"
-def = "build/bier_slice/4_place.def"
+def = "build/bier_slice/6_final.def"
 gds = "build/bier_slice/6_final.gds"
 
 # MODES
