@@ -2,8 +2,6 @@ source flow/read_corners.tcl
 source flow/electrical.tcl
 read_db $::env(RESULTS)/6_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
 
 set reports $::env(REPORTS)
 set top_layer $::env(MAX_LAYER)
@@ -14,10 +12,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDF
 # A full extraction in a session of its own can show slew and hold misses
 # that the repair of the routing stage, on its own quicker extraction, did
 # not see (the scan enable's fan-out, the SRAM inputs at the fast corner).
-# They get buffers, and the changed nets are routed again.
+# They get buffers, and the changed nets are routed again. The shift mode
+# comes first: it times the scan inputs and the scan flops' SI pins, which
+# the functional mode cuts or holds off. The functional constraints are read
+# over it, so that they are the ones in force afterwards.
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
+report_worst_slack -min -digits 1 > $reports/eco_hold_shift.rpt
 global_route -start_incremental
+repair_timing -hold -hold_margin 5
+
+unset ::SIGNOFF_MODE
+read_sdc $::env(SDC_FILE)
+report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 repair_electrical -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
