@@ -271,6 +271,26 @@ dict for {chain members} $chains {
     [[lindex $members end] getName], through [llength $through] slices"
 }
 
+# SCAN OUTPUT BUFFERS
+# The chains reach the scan outputs after the port buffers were placed, so
+# each scan output gets a buffer of its own here, beside its pin.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach chain [dict keys $chains] {
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$out_port getNet]
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+  $out_port disconnect
+  $out_port connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  set die_top [[$block getDieArea] yMax]
+  $buffer setLocation [$pin_box xMin] [expr {min([$pin_box yMin], $die_top - 1000)}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # TIE REMOVAL
 if {[llength [$scan_tie getITerms]] != 1} {
   error "[expr {[llength [$scan_tie getITerms]] - 1}] SI pins still tied after stitching"
