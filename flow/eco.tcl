@@ -15,20 +15,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDF
 # They get buffers, and the changed nets are routed again. The shift mode
 # comes first: it times the scan inputs and the scan flops' SI pins, which
 # the functional mode cuts or holds off. The functional constraints are read
-# over it, so that they are the ones in force afterwards.
+# over it, so that they are the ones in force afterwards. The margin is just
+# under 0, so that only real misses get buffers: the stages before kept 10
+# and 5 ps in hand, and padding here put 267 buffers on the top's descriptor
+# inputs and cost them 100 ps of setup.
 set ::SIGNOFF_MODE shift
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 1 > $reports/eco_hold_shift.rpt
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.1
 
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC_FILE)
 report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 repair_electrical -slew_margin 5 -cap_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.1
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
