@@ -157,11 +157,11 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb
 
 # GDS: the cells' and blocks' layouts merged under the routed DEF
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def $$($(1)_GDS_IN)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_GDS_IN)
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $$($(1)_DIR)/klayout.lyt --reference-dir $$($(1)_DIR) \
 	    --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
-	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$$($(1)_DESIGN) -rd in_def=$$< \
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$$($(1)_DESIGN) -rd in_def=$$($(1)_DIR)/6_final.def \
 	    -rd in_files="$$(CELL_GDS) $$($(1)_GDS_IN)" -rd seal_file= -rd out_file=$$@ \
 	    -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/6_gds.log 2>&1 \

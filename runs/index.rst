@@ -91,3 +91,12 @@ macros).
      - n/a
      - n/a
      - 794.9 x 397.4 um
+   * - :doc:`slice_route_02`
+     - slice
+     - routed, extracted, GDS
+     - +61.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 57%
