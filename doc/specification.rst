@@ -471,6 +471,15 @@ synthesis decides between them.
      - about 70 um
      - about 145 um
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit da8b50a. At that RTL a slice's cells take 12,806 um2 after the scan swap, its SRAMs
+14,005 um2 and its taps about 131 um2, so 56% utilization gives a slice outline of 171.342 x 280.800 um
+(48,113 um2). Four slices at a step of 183.312 um (channels of 11.97 um) and an east column of 61.6 um give a die
+of 794.880 x 397.440 um, 2:1, with a spine of 116.6 um. Changes to the function after the freeze are ECOs on the
+routed database, with their RTL as a patch.
+
 The spine height comes from its wires, not its cells. Over the slices the top has only M7, which runs
 north-south, because the slices take M1 to M6 and M8 and M9 carry power. All east-west top wires must therefore
 run in the spine. The busiest cut is over the channel between slices 2 and 3.

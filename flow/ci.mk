@@ -22,12 +22,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# SOURCES, BENCH AND MUTANTS
+# SOURCES, BENCH, MUTANTS AND COVERAGE
 ci-signoff-slice:
-	signoff run signoff/bier_slice.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/bier_slice
+	signoff run signoff/bier_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/bier_slice
 
 ci-signoff-top:
-	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/bier_frr
+	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/bier_frr
 
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING AND GDS
 ci-flow-slice:

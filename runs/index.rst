@@ -100,3 +100,12 @@ macros).
      - 0
      - 0
      - 57%
+   * - :doc:`top_route_01`
+     - top
+     - routed, extracted, GDS
+     - +3.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 64%
