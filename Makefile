@@ -306,3 +306,10 @@ signoff-bier_slice: gds-slice
 
 signoff-bier_frr: gds-top
 	signoff run signoff/bier_frr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_frr
+
+# PICTURES FOR THE DOCUMENTS
+# The routed top and the placed slice, scaled down by ImageMagick for the README.
+.PHONY: doc-pictures
+doc-pictures: $(top_DIR)/final.png $(slice_DIR)/place.png
+	convert $(top_DIR)/final.png -resize 1600x -colors 64 doc/images/bier_frr_routed.png
+	convert $(slice_DIR)/place.png -resize 600x -colors 64 doc/images/bier_slice_placed.png

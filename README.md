@@ -8,47 +8,65 @@ the 256-bit liveness vector, an 8-to-4 crossbar with slot reservation, four egre
 tunnel-header tables, and an APB port for registers and table writes. The target is ASAP7 at 1.175 GHz (851 ps) at
 SS, 0.63 V, 100 C with 5% OCV.
 
-![Placed top level](doc/images/bier_frr_placed.png)
+![Routed top level](doc/images/bier_frr_routed.png)
 
-The picture shows the placed top (runs/top_place_01.rst and a later floorplan of the same flow): four slices along the south, the spine on
-the north and the egress tables in the east column.
+The picture (`make doc-pictures`) shows the routed top: four slices along the south, the spine along the north, the egress tables in
+the east column. [doc/images/bier_slice_placed.png](doc/images/bier_slice_placed.png) shows one placed slice:
+the neighbor planes west, the tunnel planes east, each with its wrapper strip, the two engines side by side with
+their clock gates at the centers, and the queue under the pins.
 
-**Status: not signed off.** The flow reaches placement at both levels; clock tree, routing, GDS and the whole
-sign-off run are open (see `signoff/pending` and "What is open").
+**Status: not signed off.** Both levels reach GDS; the figures and the open items are below and in
+`signoff/pending`.
 
 ## Targets and results
 
-| target | limit | measured | run |
+Flow figures are from the builds of commit d5c269c (`make slice top`, THREADS=8); sign-off figures from the
+whole runs recorded in `runs/signoff_slice_03.rst` and `runs/signoff_top_02.rst`.
+
+| target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 851 ps | slice placed WNS -110.9 ps, top placed WNS -99.2 ps (a later top floorplan reached -5.7 ps, not yet committed) | CI flow at commit ad36de7; runs/ |
+| setup at SS, 5% OCV, 851 ps | 0 ps | slice +59.3 ps, top +3.9 ps after extraction; flat across the hierarchy -5.7 ps | flow `final_wns.rpt`; `make flat-timing` |
+| hold at FF and SS, both modes | 0 ps | slice +7.9 ps, top +9.3 ps; flat +7.9 ps (func, FF), +7.2 ps (shift, FF) | flow; `make flat-timing` |
+| sign-off slack | 0 ps | SIGNOFF_SLACK | whole sign-off runs |
+| router violations | 0 | 0 at both levels | `route_drc.rpt`, `eco_drc.rpt` |
 | engine_copy_rate | 1.0 | 1.000 | bench run `workload` |
 | copies per cycle, four slices loaded | 4 streams | 4.000 | bench run `workload` |
 | liveness to first honouring copy | 6 cycles | 6 cycles in every run with primary copies | bench, all runs |
-| cells per slice (synthesized) | 144,000 ceiling, 72,000 estimate | 87,820 | CI flow at ad36de7 |
-| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 22,253 | runs/first_synthesis.rst |
-| slice utilization at the floorplan | 56% | 56.0% (58% after placement) | floorplan check in CI |
-| die aspect | 2:1 | 2.000:1, 794.9 x 397.4 um | floorplan check in CI |
-| channels between slices | at most 12 um | 12 um | floorplan check in CI |
-| RTL line and branch coverage | 90% | 100% lines, 99.1% branches | signoff --only coverage, build/signoff-verif |
-| mutants caught | 85% and 70% | 66.7% of 30, 100% of control mutants (survivors listed as open) | signoff --only mutants |
-| insertion delay, skew, SLVT share, IR drop, hold | 650 ps, 60/120 ps, 28%, 3% | not measured yet (no clock tree) | |
+| cells per slice (synthesized) | 144,000 ceiling, 72,000 estimate | 89,497 (94,891 standard cells after routing) | `synth_cells.rpt`, `make vt-share` |
+| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 24,871 (52,493 after routing, port, repair and hold buffers included) | `synth_cells.rpt`, `make vt-share` |
+| slice utilization | 56% at the floorplan | 56.0% at the floorplan, 57% routed | floorplan check; `final_area.rpt` |
+| die aspect, channels | 2:1, at most 12 um | 794.9 x 397.4 um, 11.97 um | top floorplan log |
+| insertion delay at SS | 650 ps | 671.6 ps (the slice's own tree 319.5 ps) | `make clocks-top`, `make clocks-slice` |
+| skew within a slice, across the block | 60 ps, 120 ps | 19.1 ps, 57.2 ps at SS | `make clocks-top` |
+| SLVT share | 28% of cells | 11.4% of the whole block; the top's own cells 33.1%, each slice 8.4% | `make vt-share` |
+| static IR drop | 3% per rail | SIGNOFF_IR | sign-off `ir` |
+| RTL line and branch coverage | 90% | SIGNOFF_COVERAGE | sign-off `coverage` |
+| mutants caught | 85% and 70% | 93.3% and 95% at both levels | `signoff --only mutants` |
+| equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top` |
+| scan shift through every chain | all pass | 8 slice chains (1,825 or 1,826 flops), 9 top chains through the slices | `make scan-slice scan-top` |
+| control outputs after reset | known | known in every sample, top RTL and slice netlist | `make reset-x-top reset-x-slice` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the cycle-accurate model and its vectors; the
-self-checking testbench (twelve runs, passing in Verilator and the four-state simulator, and in `signoff --only
-lock,design,bench` at both levels); full-size synthesis of both levels with `ENGINES` = 2 from the first cell counts;
-designed floorplans, power grids, scan swap and stitching and placement of both levels; constraints by mode; CI
-(`make ci`, last run 9 passed, 0 failed at commit ad36de7).
+RTL freeze: commit da8b50a; at 56% utilization the slice outline is 171.342 x 280.800 um and the die
+794.880 x 397.440 um (specification, "RTL freeze").
 
-Open:
-- Placed setup slack of the slice (-110.9 ps, engine loop and the request and occupancy registers) is outside the
-  43 ps goal; RTL restructuring of the engine loop is in progress and not committed.
-- Mutants: 66.7% of the general draw is caught against a bar of 85%; the survivors need stronger tests.
-- Bench time is about 46 s against the 40 s that sign-off asks for.
-- Clock trees, routing, GDS, the slice's routed views and every layout, timing and deck check of sign-off: not run.
-- `make signoff` and eqcheck of the final netlists: not written yet.
-- Flat timing, scan shift simulation, insertion delay, skew and SLVT scripts: not written yet.
+Closed: the specification, interface and review documents; the cycle-accurate model and its vectors; the
+self-checking testbench (twelve runs in Verilator and the four-state simulator, mutants above both bars); full-size
+synthesis, floorplans, power grids, scan, placement, clock trees, routing, extraction and GDS at both levels with
+0 router violations; the slice's LEF and per-corner Liberty views; equivalence of both levels' routed netlists to
+the RTL; scan shift through every chain; the four-state check after reset; CI through detailed routing and GDS at
+full size (13 steps, 37 minutes on a fresh clone of commit 3c44b71).
+
+Open, each with its figure in `signoff/pending`:
+- Sign-off of the top: the `equiv` and `rtl` checks read the slices' scan_in pins, which the chains rewire, as
+  changed (a limit of the command's `[[inserted]]`, listed as `tool:`); eqcheck proves the routed top equal.
+- Flat setup across the hierarchy: -5.7 ps on a copy output.
+- Insertion delay: 671.6 ps against 650 ps.
+- SLVT share of the top's own cells: 33.1% against 28% (11.4% of the whole block).
+- The slice's placement stage reports -81.0 ps, because repair there stops early; the stage after the tree
+  recovers it (+30.0 ps), and the routed slice ends at +59.3 ps.
+- The ECO (suppression of copies to the ingress adjacency) has not started.
 
 ## Layout of the repository
 
@@ -59,13 +77,13 @@ Open:
 | `model/` | the cycle-accurate reference model and the vector generator |
 | `tests/` | vector files (generated by `model/gen_cases.py`), test inputs and the project's own pytest checks |
 | `constraints/` | SDC of each level; `SIGNOFF_MODE` selects `func` or `shift` |
-| `flow/` | one layout script per stage, and the CI steps (`flow/ci.mk`) |
+| `flow/` | one layout script per stage, the flat timing and clock scripts, and the CI steps (`flow/ci.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, design review |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | bench runner, four-state reset check, floorplan check |
+| `doc/` | specification, interface, design review, pictures |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `scripts/` | bench runner and the own checks (scan shift, reset four-state, SLVT share, floorplan, flow results) |
 
 ## Building and testing
 
@@ -73,11 +91,18 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the layout flow at full size as far as it goes,
-`signoff run --early` on each level's placed DEF, the floorplan check and the pytest checks, and ends with a
-`N passed, N failed` line. `make slice` and `make top` build each level through placement under `build/`;
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the layout flow at full size through
+detailed routing and GDS at both levels, `signoff run --early` on each placed DEF, the floorplan check, the check
+of routed slack and router violations against `signoff/pending`, the equivalence proof of each level's newest
+netlist, and the pytest checks, and ends with a `N passed, N failed` line.
+
+`make slice` and `make top` build each level to GDS under `build/` (one stage a database, redone when the content
+of its inputs changes). `make signoff` builds both levels, runs the sign-off command on each and then the own
+checks: `scan-slice`, `scan-top`, `reset-x-top`, `reset-x-slice`, `vt-share`, `flat-timing`, `clocks-slice`,
+`clocks-top`, `equivalence-slice` and `equivalence-top`, each also a target of its own.
 `scripts/run_bench.sh` runs the twelve bench runs in the simulator alone.
 
 Required tools: the sign-off command `signoff`, which is the project's sign-off and whose checks the project does not
 repeat; the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`; OpenROAD for pictures;
-Verilator; Python 3.11 with pytest; the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` for the GDS merge; Verilator; Python 3.11
+with pytest.
