@@ -308,8 +308,9 @@ signoff-bier_frr: gds-top
 	signoff run signoff/bier_frr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_frr
 
 # PICTURES FOR THE DOCUMENTS
-# The routed top and the placed slice, scaled down by ImageMagick for the README.
+# The routed and placed top and the placed slice, scaled down by ImageMagick for the README.
 .PHONY: doc-pictures
-doc-pictures: $(top_DIR)/final.png $(slice_DIR)/place.png
+doc-pictures: $(top_DIR)/final.png $(top_DIR)/place.png $(slice_DIR)/place.png
 	convert $(top_DIR)/final.png -resize 1600x -colors 64 doc/images/bier_frr_routed.png
+	convert $(top_DIR)/place.png -resize 1600x -colors 64 doc/images/bier_frr_placed.png
 	convert $(slice_DIR)/place.png -resize 600x -colors 64 doc/images/bier_slice_placed.png

@@ -13,7 +13,8 @@ SS, 0.63 V, 100 C with 5% OCV.
 The picture (`make doc-pictures`) shows the routed top: four slices along the south, the spine along the north, the egress tables in
 the east column. [doc/images/bier_slice_placed.png](doc/images/bier_slice_placed.png) shows one placed slice:
 the neighbor planes west, the tunnel planes east, each with its wrapper strip, the two engines side by side with
-their clock gates at the centers, and the queue under the pins.
+their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
+shows the placed top.
 
 **Status: not signed off.** Both levels reach GDS; the figures and the open items are below and in
 `signoff/pending`.
@@ -105,4 +106,4 @@ checks: `scan-slice`, `scan-top`, `reset-x-top`, `reset-x-slice`, `vt-share`, `f
 Required tools: the sign-off command `signoff`, which is the project's sign-off and whose checks the project does not
 repeat; the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`; OpenROAD for pictures;
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` for the GDS merge; Verilator; Python 3.11
-with pytest.
+with pytest; ImageMagick for the pictures in `doc/images`.
