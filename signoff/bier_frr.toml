@@ -86,3 +86,16 @@ reason = "the acknowledge returns to pclk through a two-flop synchronizer"
 scheme = "qualified"
 from = ["u_apb.core_rdata", "u_apb.core_error"]
 reason = "read data and error are held while the acknowledge is high, and pclk takes them only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.stat_flags"]
+to = ["g_slice[*].u_spine.status"]
+reason = "status bits 1 to 3 of each slice are tied to 0 in the base revision, so the slice's view gives them no clock; bit 0 is a slice register on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_en holds every scan flop on its functional input, so nothing on scan_in is captured, and the constraints cut these paths; the shift mode times them against clk"
