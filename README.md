@@ -16,19 +16,19 @@ the neighbor planes west, the tunnel planes east, each with its wrapper strip, t
 their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
 shows the placed top.
 
-**Status: not signed off.** Both levels reach GDS; the figures and the open items are below and in
-`signoff/pending`.
+**Status: not signed off.** The slice passes sign-off (`SIGNOFF PASS bier_slice`, 27 checks); the top does not
+yet. Both levels reach GDS; the figures and the open items are below and in `signoff/pending`.
 
 ## Targets and results
 
 Flow figures are from the builds of commit d5c269c (`make slice top`, THREADS=8); sign-off figures from the
-whole runs recorded in `runs/signoff_slice_03.rst` and `runs/signoff_top_02.rst`.
+whole runs recorded in `runs/signoff_slice_01.rst` and `runs/signoff_top_01.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | setup at SS, 5% OCV, 851 ps | 0 ps | slice +59.3 ps, top +3.9 ps after extraction; flat across the hierarchy -5.7 ps | flow `final_wns.rpt`; `make flat-timing` |
 | hold at FF and SS, both modes | 0 ps | slice +7.9 ps, top +9.3 ps; flat +7.9 ps (func, FF), +7.2 ps (shift, FF) | flow; `make flat-timing` |
-| sign-off slack | 0 ps | SIGNOFF_SLACK | whole sign-off runs |
+| sign-off slack | 0 ps | slice setup +73.8 ps, hold +4.9 ps (SIGNOFF PASS); top: TOP_SLACK | whole sign-off runs |
 | router violations | 0 | 0 at both levels | `route_drc.rpt`, `eco_drc.rpt` |
 | engine_copy_rate | 1.0 | 1.000 | bench run `workload` |
 | copies per cycle, four slices loaded | 4 streams | 4.000 | bench run `workload` |
@@ -40,8 +40,8 @@ whole runs recorded in `runs/signoff_slice_03.rst` and `runs/signoff_top_02.rst`
 | insertion delay at SS | 650 ps | 671.6 ps (the slice's own tree 319.5 ps) | `make clocks-top`, `make clocks-slice` |
 | skew within a slice, across the block | 60 ps, 120 ps | 19.1 ps, 57.2 ps at SS | `make clocks-top` |
 | SLVT share | 28% of cells | 11.4% of the whole block; the top's own cells 33.1%, each slice 8.4% | `make vt-share` |
-| static IR drop | 3% per rail | SIGNOFF_IR | sign-off `ir` |
-| RTL line and branch coverage | 90% | SIGNOFF_COVERAGE | sign-off `coverage` |
+| static IR drop | 3% per rail | slice 0.33%; top TOP_IR | sign-off `ir` |
+| RTL line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 93.3% and 95% at both levels | `signoff --only mutants` |
 | equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top` |
 | scan shift through every chain | all pass | 8 slice chains (1,825 or 1,826 flops), 9 top chains through the slices | `make scan-slice scan-top` |
@@ -57,7 +57,8 @@ self-checking testbench (twelve runs in Verilator and the four-state simulator, 
 synthesis, floorplans, power grids, scan, placement, clock trees, routing, extraction and GDS at both levels with
 0 router violations; the slice's LEF and per-corner Liberty views; equivalence of both levels' routed netlists to
 the RTL; scan shift through every chain; the four-state check after reset; CI through detailed routing and GDS at
-full size (13 steps, 37 minutes on a fresh clone of commit 3c44b71).
+full size (13 steps, 37 minutes on fresh clones of commits 3c44b71 and 1b9ea9f); the slice's sign-off (`SIGNOFF
+PASS`, runs/signoff_slice_01.rst).
 
 Open, each with its figure in `signoff/pending`:
 - Sign-off of the top: the `equiv` and `rtl` checks read the slices' scan_in pins, which the chains rewire, as
