@@ -2,8 +2,10 @@ Design review
 =============
 
 Each row is a case that was worked through the design by hand and broke it, with its severity, the fix now in
-the specification, and the testbench run or sign-off step that covers it. R1 to R6 were found on the first plan
-and C1 to C5 on a second pass over the revised one. Runs are named as the testbench's ``+test`` argument.
+the specification, and the testbench run or sign-off step that covers it. R1 to R6 were found on the first plan,
+C1 to C5 on a second pass over the revised one, and E1 to E5 on a pass over the engine and slice changes made for
+timing (lookahead search, first neighbor read in the SRAM wrappers, liveness stage in the engines, gate enable
+from the packet count, reads whenever the queue holds a descriptor). Runs are named as the testbench's ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +99,39 @@ and C1 to C5 on a second pass over the revised one. Runs are named as the testbe
      - The ``pclk`` side ends it with ``pslverr`` once it sees the core reset, withdraws the request, and
        starts no new request until the acknowledge is low. Such a write may have taken effect.
      - run ``apb_reset``
+   * - E1
+     - The SRAM wrapper forms the write data from the read data, so every bit that flips on a plane's outputs
+       also flips on its write-data pins with the write enable low. At 0.013 pJ a transition and 1.345 pJ a
+       clock edge, two engines fetching half a row a cycle with 128 bits changing between rows draw about
+       4.3 mW a macro, over the 3.5 mW that the drop analysis assumes.
+     - medium
+     - Not made, since the RTL is frozen: the write data is to be held at 0 outside writes (the merge ANDed
+       with the write enable), and the workload is to bind several full rows so that its activity shows the
+       reads. The slice's IR drop passes at 0.33% with the present workload.
+     - open; slice sign-off ``power`` and ``ir`` on the workload
+   * - E2
+     - ``copy_req`` no longer leaves a flop: it compares the packet-count register and the engine's finish
+       register, while the documents still called it a flop.
+     - low
+     - The specification and the interface say so; the slice's view times it as an output of logic.
+     - slice sign-off ``slack`` (outputs at 30% of the period)
+   * - E3
+     - An idle engine behind its closed clock gate takes its reset one edge later than the rest of the core,
+       at the fourth ``clk`` edge.
+     - low
+     - The specification gives the fourth edge; the 64-cycle minimum reset covers it.
+     - runs ``reset_core`` and ``reset_both``; four-state check after reset
+   * - E4
+     - Liveness stage 2 moved into the engines, behind their clock gates, while the documents placed it at the
+       slice's north edge. The copy is current only because the gate opens in a packet's load cycle.
+     - low
+     - Specification and interface updated; the gate's enable is the packet count, which rises at the fetch.
+     - run ``liveness``; a version that skips the load-cycle capture fails 8 of 12 runs
+   * - E5
+     - Two table-write pulses one cycle apart at a slice would write the first value into the second row.
+     - low
+     - The slice's port table asks for pulses at least 3 cycles apart; the top spaces them about 58 cycles.
+     - not tested at the slice's ports; the top cannot produce the case
 
 The clock insertion delay to slice 0 was estimated near 600 ps against the 650 ps limit. That is not a fault,
 but the delay is now split as 300 ps for the top, 300 ps inside a slice and 50 ps for balancing, and is measured

@@ -217,7 +217,7 @@ slice of a wide port, for example ``copy_id[j*5 +: 5]``.
    * - ``copy_req``
      - out
      - ``E``
-     - slot request, from a flop
+     - slot request, from the packet-count register and the engine's finish register through a compare
    * - ``copy_grant``
      - in
      - ``E``
@@ -225,7 +225,7 @@ slice of a wide port, for example ``copy_id[j*5 +: 5]``.
    * - ``tw_valid``
      - in
      - 1
-     - table-write pulse, one cycle
+     - table-write pulse, one cycle; pulses at least 3 cycles apart (the top keeps them about 58 apart)
    * - ``tw_row``
      - in
      - 6
@@ -302,8 +302,8 @@ An engine holds an active packet and a next packet. The active packet has its re
 ``k``) and its tunnels ``tun[b]`` (bit ``k`` from plane 5 + ``k``). At each edge ``n`` at which the active
 packet may decide, the engine uses three inputs.
 
-- ``live``, the stage-2 liveness register of the slice before ``n``, which holds ``live_up`` as sampled at edge
-  ``n`` - 2. Neighbor ``N`` is up when ``live[sd*32 + N]`` is 1.
+- ``live``, the engine's stage-2 liveness register before ``n``, which holds ``live_up`` as sampled at edge
+  ``n`` - 2 (the register is clocked from the load cycle of a packet on, so it is current at every decision). Neighbor ``N`` is up when ``live[sd*32 + N]`` is 1.
 - ``grant``, ``copy_grant`` of the engine in the cycle before ``n``.
 - ``R``, ``B``, ``nbr`` and ``tun`` of the active packet.
 
@@ -344,7 +344,8 @@ packet may decide, the engine uses three inputs.
 Requests, grants and copies
 ---------------------------
 
-- Engine request: ``req(t)`` = (``occ(t)`` > 0). ``copy_req`` is that flop.
+- Engine request: ``req(t)`` = (``occ(t)`` > 0). ``copy_req`` is that compare, made from two registers (the
+  count, which takes a finish one cycle late, and the engine's finish register).
 - Spine request: ``sreq[e](t)`` = ``req[e](t - 1)``.
 - Arbiter, with a pointer ``p`` of 3 bits, reset to 0. In the cycle before edge ``g`` it uses ``sreq`` after
   ``g`` - 1. If an egress table write blocks edge ``g``, it grants nothing and ``p`` holds. Otherwise it scans
@@ -377,8 +378,8 @@ at ``g`` + 5, and a copy decided at edge ``n`` is on the pins after ``n`` + 3.
 Liveness
 --------
 
-The liveness register of the top is ``L1(t)`` = ``live_up`` sampled at ``t``, and that of each slice is
-``L2(t)`` = ``L1(t - 1)``. A decision at edge ``n`` uses ``L2`` before ``n``. Each primary copy on the pins
+The liveness register of the top is ``L1(t)`` = ``live_up`` sampled at ``t``, and that of each engine is
+``L2(t)`` = ``L1(t - 1)`` while the engine holds a packet. A decision at edge ``n`` uses ``L2`` before ``n``. Each primary copy on the pins
 after edge ``m`` therefore goes to a neighbor whose ``live_up`` bit was 1 at edge ``m`` - 5, and a change
 sampled at edge ``t`` is honored by all copies on the pins after edge ``t`` + 5 or later.
 

@@ -168,8 +168,8 @@ table and its copy flops beside the pins of that stream.
 
 Slot reservation
     A copy never queues, because its stream slot is reserved before the copy is decided. An engine requests
-    while it holds a packet or has one committed to it. The request is registered in the engine and once more in
-    the spine. In each cycle the arbiter scans the engines starting at its pointer ``p`` (``p``, ``p`` + 1, and
+    while it holds a packet or has one committed to it. The request is formed from the slice's packet-count register and the
+    engine's finish register, and registered once more in the spine. In each cycle the arbiter scans the engines starting at its pointer ``p`` (``p``, ``p`` + 1, and
     so on, modulo the number of engines) and grants the first four that request, or fewer. The first grant of
     the cycle owns stream 0, the second stream 1, and so on. The pointer then moves to one past the last granted
     engine, and stays where it is in a cycle without grants. Each grant is registered in the arbiter and once
@@ -312,8 +312,8 @@ Both together
     Each domain behaves as when reset alone, and the two may be asserted and released in any order.
 
 The lengths are derived from what each reset must clear. On the core side all registers have taken their
-synchronous reset by the third ``clk`` edge, because the synchronizer asserts at once and the reset passes two
-more registers. No pipeline has to drain, since the valid bits are cleared directly. The longer part is the
+synchronous reset by the fourth ``clk`` edge, because the synchronizer asserts at once, the reset passes two
+more registers, and an idle engine's clock gate opens one edge after the reset reaches the slice. No pipeline has to drain, since the valid bits are cleared directly. The longer part is the
 APB handshake. The ``pclk`` side sees the reset after up to three ``pclk`` edges (30 ns) and withdraws a pending
 request, which the core side sees low within three ``clk`` edges. An access pending at the reset is thus
 withdrawn within about 34 ns, or 40 ``clk`` cycles, before the core leaves reset. We ask for 64 ``clk`` cycles
@@ -546,7 +546,7 @@ The tightest path inside is ``copy_encap``. The 218 ps from clock to output of t
 the 426 ps for the select, the gate and the wire to the pin once the 25 ps uncertainty is taken off.
 
 The slice ports get 30% of the period outside the slice, 255 ps, and keep 70% inside. Each slice input
-comes from a top register within about 150 um, and each slice output leaves a flop. On an input the 255 ps
+comes from a top register within about 150 um, and each slice output leaves a flop, except ``copy_req``, which is a compare of two registers. On an input the 255 ps
 outside the slice must hold the clock to output of the top register and the wire to the pin. With the
 slow-corner figures of the kit we expect about 185 ps (estimate).
 
@@ -568,7 +568,7 @@ the north edge, and the top register receives it with the same margins as above.
 
 The liveness vector is the one input that travels farther, since stage 1 feeds all four slices from below the
 liveness pins. Over about 400 um on M6 with repeaters it needs about 270 ps (estimate), so ``live_up`` keeps
-50% of the period outside the slice, 425 ps. Inside, it only meets the stage-2 register at the north edge.
+50% of the period outside the slice, 425 ps. Inside, it only meets the stage-2 register of each engine, about 140 um from the pins.
 
 Measured sizes
 ~~~~~~~~~~~~~~
