@@ -68,6 +68,9 @@ Open, each with its figure in `signoff/pending`:
 - SLVT share of the top's own cells: 33.1% against 28% (11.4% of the whole block).
 - The slice's placement stage reports -81.0 ps, because repair there stops early; the stage after the tree
   recovers it (+30.0 ps), and the routed slice ends at +59.3 ps.
+- Review finding E1 (doc/design_review.rst): the SRAM wrappers' write data follow the read data, which puts a
+  plane at about 4.3 mW under varied rows against the 3.5 mW of the drop analysis; not mended, since the RTL is
+  frozen.
 - The ECO (suppression of copies to the ingress adjacency) has not started.
 
 ## Layout of the repository
