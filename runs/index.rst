@@ -109,3 +109,12 @@ macros).
      - 0
      - 0
      - 64%
+   * - :doc:`signoff_slice_01`
+     - slice
+     - sign-off, whole run, PASS
+     - +73.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 56.8%
