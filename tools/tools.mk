@@ -17,7 +17,8 @@ PNR_CMD       = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 PNR_LOG       = -log
 
 HOOK_DIR := tools/hooks
-PNR_HOOKS = $(HOOK_DIR)/place_reports.tcl
+PNR_HOOKS = $(HOOK_DIR)/place_settings.tcl $(HOOK_DIR)/place_reports.tcl
+export PLACE_PRE_HOOK  := $(HOOK_DIR)/place_settings.tcl
 export PLACE_POST_HOOK := $(HOOK_DIR)/place_reports.tcl
 export ROUTE_POST_HOOK := $(HOOK_DIR)/route_repair.tcl
 ROUTE_HOOKS = $(HOOK_DIR)/route_repair.tcl
