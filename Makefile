@@ -44,6 +44,7 @@ slice_PLACE_DENSITY := 0.60
 slice_CLOCK_LAYERS := M2-M6
 slice_CLOCK_RC     := M5
 slice_CLOCK_NDR    :=
+slice_CLOCK_TREE_ARGS :=
 
 CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -67,6 +68,7 @@ top_PLACE_DENSITY := 0.60
 top_CLOCK_LAYERS := M5-M7
 top_CLOCK_RC     := M7
 top_CLOCK_NDR    := full
+top_CLOCK_TREE_ARGS :=
 
 # STAGES OF ONE LEVEL
 # $(1): slice or top
@@ -76,7 +78,7 @@ $(1)_RTL    := $$(call rtl_files,$$($(1)_DESIGN))
 $(1)_ENV     = DESIGN=$$($(1)_DESIGN) RESULTS=$$($(1)_DIR) REPORTS=$$($(1)_DIR)/reports \
                MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC)
 $(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) \
-                 CLOCK_LAYERS=$$($(1)_CLOCK_LAYERS) CLOCK_RC=$$($(1)_CLOCK_RC) CLOCK_NDR=$$($(1)_CLOCK_NDR)
+                 CLOCK_LAYERS=$$($(1)_CLOCK_LAYERS) CLOCK_RC=$$($(1)_CLOCK_RC) CLOCK_NDR=$$($(1)_CLOCK_NDR) CLOCK_TREE_ARGS="$$($(1)_CLOCK_TREE_ARGS)"
 $(1)_PNR     = env $$($(1)_ENV) $$(PNR_CMD)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)

@@ -34,7 +34,7 @@ set_wire_rc -clock -layer $::env(CLOCK_RC)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ndr [expr {$::env(CLOCK_NDR) eq "" ? {} : [list -apply_ndr $::env(CLOCK_NDR)]}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 30 -max_skew 40 {*}$ndr
+  -sink_clustering_size 30 -max_skew 40 {*}$ndr {*}$::env(CLOCK_TREE_ARGS)
 
 # TIMING AFTER THE TREE
 # The constraints are read again so that the clocks are propagated and the

@@ -8,6 +8,19 @@ set top_layer $::env(MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDFL* ICG* DHL* DLL*}
 
+# PORT HOLD MARGIN
+# The core data inputs are timed against the mean clock arrival, which the
+# sign-off extraction puts a little apart from this stage's: on the top it
+# read 8 descriptor inputs 1.4 ps short of hold that this stage read as met.
+# Their minimum input delay is lowered by 3 ps here, for the repair only, so
+# that these port paths alone keep that much in hand.
+proc port_hold_margin {} {
+  set ports [get_ports -quiet {desc_valid* desc_bitstring* desc_header* live_up*}]
+  if {[llength $ports]} {
+    set_input_delay {*}[at_mean_arrival clk] -min -3 $ports
+  }
+}
+
 # SLEW AND HOLD ON EXTRACTED WIRES
 # A full extraction in a session of its own can show slew and hold misses
 # that the repair of the routing stage, on its own quicker extraction, did
@@ -21,6 +34,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDF
 # inputs and cost them 100 ps of setup.
 set ::SIGNOFF_MODE shift
 read_sdc $::env(SDC_FILE)
+port_hold_margin
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 1 > $reports/eco_hold_shift.rpt
@@ -29,6 +43,7 @@ repair_timing -hold -hold_margin -0.1
 
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC_FILE)
+port_hold_margin
 report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 repair_electrical -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin -0.1

@@ -24,6 +24,21 @@ if {[info exists ::env(PLACE_PRE_HOOK)]} {
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx8_ASAP7_75t_L
 
+# The input buffers are kept as they are: setup repair would otherwise take
+# some out again and leave a port on logic (two descriptor inputs of the top
+# lost theirs so). Output buffers stay free, since the top's wires from the
+# slices' outputs need them sized up.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
