@@ -118,3 +118,21 @@ macros).
      - 0
      - 0
      - 56.8%
+   * - :doc:`slice_place_05`
+     - slice
+     - placement
+     - +29.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 27,211, 57%
+   * - :doc:`top_route_02`
+     - both
+     - routed, extracted, GDS
+     - +3.2 (slice), +13.6 (top)
+     - 0
+     - +8.1 (slice), +6.0 (top)
+     - 3 (slice), 81 (top) tracks
+     - 0
+     - 57% (slice), 64% (top)
