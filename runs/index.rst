@@ -136,3 +136,12 @@ macros).
      - 3 (slice), 81 (top) tracks
      - 0
      - 57% (slice), 64% (top)
+   * - :doc:`signoff_slice_02`
+     - slice
+     - sign-off, whole run, PASS
+     - +21.8
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 57.1%
