@@ -4,6 +4,12 @@
 CI_DIR      := $(BUILD)/ci
 CI_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF  := $(BUILD)/signoff-ci
+# All steps together must end within CI_BUDGET seconds, and each within its own limit
+# (40 minutes for a sign-off step, 90 for a level's flow, 30 for the rest). A step still
+# running at its limit is stopped with all its processes and counted as failed, and once
+# the budget is spent the steps left fail unstarted: a slow or stuck step then shows in
+# the log, with each step's time, instead of running into the CI runner's own time-out.
+CI_BUDGET   ?= 9600
 CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice routed-slice \
                equivalence-slice flow-top early-top floorplan-top routed-top equivalence-top pytest
 
@@ -11,12 +17,21 @@ CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice 
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; deadline=$$(( $$(date +%s) + $(CI_BUDGET) )); \
 	for step in $(CI_STEPS); do \
-	  if $(CI_MAKE) ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass  $$step"; \
+	  start=$$(date +%s); left=$$(( deadline - start )); \
+	  case $$step in signoff-*) cap=2400;; flow-*) cap=5400;; *) cap=1800;; esac; \
+	  [ $$cap -lt $$left ] && left=$$cap; \
+	  if [ $$left -le 0 ]; then \
+	    failed=$$((failed + 1)); echo "FAIL  $$step, not started: the budget of $(CI_BUDGET) s is spent"; continue; \
+	  fi; \
+	  if timeout --kill-after=30 $$left $(CI_MAKE) ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step ($$(( $$(date +%s) - start )) s)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step, see $(CI_DIR)/$$step.log"; tail -n 5 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
+	    rc=$$?; failed=$$((failed + 1)); \
+	    if [ $$rc -eq 124 ] || [ $$rc -eq 137 ]; then echo "FAIL  $$step, stopped by its time limit after $$(( $$(date +%s) - start )) s"; \
+	    else echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(CI_DIR)/$$step.log"; fi; \
+	    tail -n 5 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
