@@ -142,7 +142,8 @@ Slice ``s`` and stream ``i`` each take their slice of a wide port, for example `
      - in
      - 9
      - both
-     - chains 0 to 7 in ``clk``, chain 8 in ``pclk``
+     - chains 0 to 7 in ``clk``, each through chain ``i`` of slices 0 to 3 in turn, then the top's own flops;
+       chain 8 in ``pclk``
    * - ``scan_out``
      - out
      - 9

@@ -400,7 +400,11 @@ top         9, chains 0 to 7 in ``clk``, chain 8 in ``pclk``
 ==========  =================================================
 
 Chains stay within one clock domain. The RTL ties ``scan_out`` to 0, and the flow stitches the chains by
-location after the first global placement.
+location after the first global placement. At the top, the RTL itself links chains 0 to 7 through the four
+slices, west to east: ``scan_in[i]`` feeds slice 0's ``scan_in[i]``, each slice's ``scan_out[i]`` feeds the
+next slice's ``scan_in[i]``, and slice 3's ``scan_out[i]`` is left for the flow, which stitches the top's own
+``clk`` flops after it and its ``pclk`` flops into chain 8. The hardened slices' scan pins are thus the same in
+the RTL and in every netlist, and only the top's own flops and ``scan_out`` change after synthesis.
 
 Floorplan
 ---------

@@ -192,7 +192,7 @@ proc drop_unloaded {block net} {
 
 # SLICES IN THE CHAINS
 # At the top, chain i of the clk domain runs through chain i of every slice,
-# west to east, before the top's own flops.
+# west to east, before the top's own flops. The RTL makes these links.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bier_slice"} {
@@ -201,6 +201,25 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -integer -index 0 $slices]
+
+# A NET BEHIND BUFFERS
+# The net that drives a net through any chain of buffers, so that a port
+# buffer placed before stitching hides no link.
+proc port_through_buffers {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 
 # STITCH
 # scan_in[i] feeds SI of the chain's first flop, each QN feeds the next SI,
@@ -234,21 +253,24 @@ dict for {chain members} $chains {
 
   set through {}
   if {[lindex $chain_domain $chain] eq "clk"} {
+    # The RTL links the slices: scan_in[i] reaches the west slice, perhaps
+    # through its port buffer, and each slice's scan_out[i] the next one's
+    # scan_in[i]. The top's own flops follow the east slice.
+    set expected [$in_port getNet]
     foreach slice $slices {
       set slice [lindex $slice 1]
       set slice_in [$slice findITerm "scan_in\[$chain\]"]
       set slice_out [$slice findITerm "scan_out\[$chain\]"]
-      set tie_net [$slice_in getNet]
-      $slice_in disconnect
-      drop_unloaded $block $tie_net
-      $slice_in connect $previous
-      set previous [$slice_out getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$slice getName]_scan_out_$chain"]
-        $slice_out connect $previous
+      if {[port_through_buffers [$slice_in getNet]] ne [port_through_buffers $expected]} {
+        error "[$slice getName]/scan_in\[$chain\] is not linked to the chain west of it"
+      }
+      set expected [$slice_out getNet]
+      if {$expected eq "NULL"} {
+        error "[$slice getName]/scan_out\[$chain\] is not linked"
       }
       lappend through [$slice getName]
     }
+    set previous $expected
   }
 
   foreach inst $members {

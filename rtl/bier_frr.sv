@@ -28,7 +28,7 @@ module bier_frr
   input  logic                      scan_en,
   input  logic                      test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SCAN_CHAINS:0]      scan_in,  // stitched after placement
+  input  logic [SCAN_CHAINS:0]      scan_in,  // bits 0-7 into the slices, bit 8 stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS:0]      scan_out
 );
@@ -138,6 +138,14 @@ module bier_frr
   logic [ALL_ENGINES-1:0][HEADER-1:0] stage4_header;
   logic [ALL_ENGINES-1:0][BITS-1:0]   stage4_bitstring;
 
+  // Scan links between the slices: chain i enters the west slice (slice 0) at
+  // scan_in[i], leaves each slice for the next one east, and leaves slice 3
+  // for the top's own flops, which are stitched in after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES:0][SCAN_CHAINS-1:0]   slice_scan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign slice_scan[0] = scan_in[SCAN_CHAINS-1:0];
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int FIRST = s * ENGINES;
 
@@ -242,8 +250,8 @@ module bier_frr
       .stat_clear     (slice_clear),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
-      .scan_in        ('0),
-      .scan_out       ()
+      .scan_in        (slice_scan[s]),
+      .scan_out       (slice_scan[s+1])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
