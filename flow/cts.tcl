@@ -31,9 +31,9 @@ set_wire_rc -clock -layer $::env(CLOCK_RC)
 # TREE
 # The SRAMs stay on the tree as the tree builder places them, a little ahead
 # of the registers, which leaves more of the cycle to their late read data.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ndr [expr {$::env(CLOCK_NDR) eq "" ? {} : [list -apply_ndr $::env(CLOCK_NDR)]}]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_size 30 -max_skew 40 {*}$ndr {*}$::env(CLOCK_TREE_ARGS)
 
 # TIMING AFTER THE TREE
