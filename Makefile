@@ -45,6 +45,7 @@ slice_CLOCK_LAYERS := M2-M6
 slice_CLOCK_RC     := M5
 slice_CLOCK_NDR    :=
 slice_CLOCK_TREE_ARGS :=
+slice_VT_TARGET    :=
 
 CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -69,6 +70,7 @@ top_CLOCK_LAYERS := M5-M7
 top_CLOCK_RC     := M7
 top_CLOCK_NDR    := full
 top_CLOCK_TREE_ARGS :=
+top_VT_TARGET    := 24
 
 # STAGES OF ONE LEVEL
 # $(1): slice or top
@@ -144,10 +146,10 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 
 # hold repair on extracted wires, and fillers
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
-	$$(call stamp,$$^ flow/eco.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV))
+	$$(call stamp,$$^ flow/eco.tcl flow/vt_recover.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET))
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
-	$$($(1)_PLACE_ENV) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
+	$$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
 
 # extraction and the final database
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_eco.odb $$($(1)_SDC) FORCE

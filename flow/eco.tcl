@@ -44,6 +44,15 @@ repair_timing -hold -hold_margin -0.1
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC_FILE)
 port_hold_margin
+
+# SLVT SHARE
+# Where a level sets VT_TARGET (percent of its own cells), SLVT cells with
+# setup slack to spare become LVT until the share is at the target, keeping
+# at least 15 ps of setup slack at SS on the extracted wires.
+if {$::env(VT_TARGET) ne ""} {
+  source flow/vt_recover.tcl
+  recover_vt $::env(VT_TARGET) 15
+}
 report_worst_slack -min -digits 1 > $reports/eco_hold.rpt
 repair_electrical -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin -0.1
