@@ -56,7 +56,6 @@ done
 for vt in LVT RVT SLVT; do
   libraries+=("$(realpath -m "$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")")
 done
-blocks=()
 for macro in "${macros[@]}"; do
   if [[ -f $platform/lib/NLDM/$macro.lib ]]; then
     libraries+=("$(realpath -m "$platform/lib/NLDM/$macro.lib")")
@@ -64,7 +63,6 @@ for macro in "${macros[@]}"; do
     view=${BLOCK_BUILD:-$root/build}/$macro/views/${macro}_ss.lib
     [[ -f $view ]] || fail "no timing view $view for the hardened block $macro"
     libraries+=("$(realpath -m "$view")")
-    blocks+=("$macro")
   else
     fail "no Liberty view for the macro $macro"
   fi
@@ -95,15 +93,9 @@ if grep -qE '^stop ' "$work/in/reference.findings"; then
 fi
 
 # NETLIST COPY
-# The chains run through the hardened blocks, whose scan_in pins the RTL ties
-# to 0. The copy ties them as the reference does: the block's own proof holds
-# them free with scan_en at 0, so its function does not depend on them.
-tie_options=()
-for block in "${blocks[@]}"; do
-  tie_options+=(--tie-pin "$block/scan_in")
-done
-python3 "$tools/equivalence_files.py" netlist --top "$top" --remove-port scan_out --reference "$work/in/reference.v" \
-    "${tie_options[@]}" "$netlist" "$work/in/netlist.v" \
+# The chains run through the hardened blocks, whose scan pins the RTL links as
+# the netlist does; only the level's scan_out leaves both designs.
+python3 "$tools/equivalence_files.py" netlist --top "$top" --remove-port scan_out "$netlist" "$work/in/netlist.v" \
   || fail "the netlist copy was not written"
 
 # HINTS

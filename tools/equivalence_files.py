@@ -9,18 +9,6 @@ def fail(message):
     sys.exit(f"equivalence: {message}")
 
 
-def closing_parenthesis(text, opening):
-    depth = 0
-    for position in range(opening, len(text)):
-        if text[position] == "(":
-            depth += 1
-        elif text[position] == ")":
-            depth -= 1
-            if depth == 0:
-                return position
-    fail(f"unbalanced parentheses after offset {opening}")
-
-
 # PORTS
 def drop_from_header(header, names):
     opening = header.index("(")
@@ -64,46 +52,6 @@ def demote_outputs(body, names):
     return body
 
 
-# BOX PINS
-def connections(body, cell, pin):
-    found = []
-    for match in re.finditer(rf"^\s*{re.escape(cell)}\s+(\\\S+|\w+)\s*\(", body, re.M):
-        statement_end = closing_parenthesis(body, match.end() - 1)
-        connection = re.compile(rf"\.{re.escape(pin)}\s*\(").search(body, match.end(), statement_end)
-        if not connection:
-            fail(f"{cell} {match.group(1)} does not connect {pin}")
-        found.append((connection.end(), closing_parenthesis(body, connection.end() - 1)))
-    if not found:
-        fail(f"no instance of {cell}")
-    return found
-
-
-def reference_constant(reference, cell, pin):
-    with open(reference) as handle:
-        text = handle.read()
-    values = {text[start:end].strip() for start, end in connections(text, cell, pin)}
-    if len(values) != 1 or not re.fullmatch(r"\d+'[bhd][0-9a-fA-F_]+", next(iter(values))):
-        fail(f"the reference does not tie {cell}/{pin} to one constant: {', '.join(sorted(values))}")
-    return values.pop()
-
-
-def tie_pins(body, ties, reference):
-    for tie in ties:
-        cell, pin = tie.split("/")
-        value = reference_constant(reference, cell, pin)
-        pieces = []
-        last = 0
-        places = connections(body, cell, pin)
-        for start, end in places:
-            pieces.append(body[last:start])
-            pieces.append(value)
-            last = end
-        pieces.append(body[last:])
-        body = "".join(pieces)
-        print(f"equivalence: {pin} of {len(places)} instances of {cell} tied to {value} as in the reference")
-    return body
-
-
 # DESIGN DESCRIPTION
 def design_field(arguments):
     with open(arguments.description) as handle:
@@ -128,9 +76,6 @@ def report_summary(arguments):
 
 # NETLIST COPY
 def netlist_copy(arguments):
-    if arguments.ties and not arguments.reference:
-        fail("--tie-pin needs --reference")
-
     with open(arguments.netlist) as handle:
         text = handle.read()
 
@@ -147,8 +92,6 @@ def netlist_copy(arguments):
     if arguments.ports:
         header = drop_from_header(header, arguments.ports)
         body = demote_outputs(body, arguments.ports)
-    if arguments.ties:
-        body = tie_pins(body, arguments.ties, arguments.reference)
 
     with open(arguments.output, "w") as handle:
         handle.write(text[:start.start()] + header + body + text[body_end:])
@@ -166,8 +109,6 @@ def main():
     netlist = commands.add_parser("netlist")
     netlist.add_argument("--top", required=True)
     netlist.add_argument("--remove-port", action="append", default=[], dest="ports")
-    netlist.add_argument("--reference")
-    netlist.add_argument("--tie-pin", action="append", default=[], dest="ties", metavar="CELL/PIN")
     netlist.add_argument("netlist")
     netlist.add_argument("output")
     netlist.set_defaults(run=netlist_copy)
