@@ -216,6 +216,14 @@ clocks-top: $(TOP_FINAL) $(SLICE_FINAL) $(top_SDC)
 	mkdir -p $(FLAT_DIR)
 	env $(top_FLAT_ENV) $(PNR_CMD) $(PNR_LOG) $(FLAT_DIR)/clocks_top.log flow/clocks.tcl
 
+# ECO MARGIN
+# Setup slack on the engines' copy-valid term in the routed slice. It reads the
+# final database as it stands and rebuilds nothing.
+.PHONY: eco-margin
+eco-margin:
+	mkdir -p $(FLAT_DIR)
+	env $(slice_ENV) $(PNR_CMD) $(PNR_LOG) $(FLAT_DIR)/eco_margin.log flow/eco_margin.tcl
+
 # EQUIVALENCE
 # Each netlist of a level against the RTL. The stamp is written only on a pass.
 EQUIVALENCE := tools/equivalence.sh

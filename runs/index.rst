@@ -145,3 +145,12 @@ macros).
      - n/a
      - 0
      - 57.1%
+   * - :doc:`top_route_03`
+     - both
+     - routed, extracted, GDS
+     - +33.3 (slice), +25.8 (top)
+     - 0
+     - +7.2 (slice), +7.6 (top)
+     - 4 (slice), 52 (top) tracks
+     - 0
+     - 57% (slice), 64% (top)
