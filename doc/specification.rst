@@ -478,7 +478,9 @@ synthesis decides between them.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit da8b50a. At that RTL a slice's cells take 12,806 um2 after the scan swap, its SRAMs
+The RTL is frozen at commit c52e8a0. The function has not changed since commit da8b50a: the one RTL change after
+it links the slices' scan chains in the top (see Test), which the first sign-off runs of the top called for and
+which adds no cell. At that RTL a slice's cells take 12,806 um2 after the scan swap, its SRAMs
 14,005 um2 and its taps about 131 um2, so 56% utilization gives a slice outline of 171.342 x 280.800 um
 (48,113 um2). Four slices at a step of 183.312 um (channels of 11.97 um) and an east column of 61.6 um give a die
 of 794.880 x 397.440 um, 2:1, with a spine of 116.6 um. Changes to the function after the freeze are ECOs on the

@@ -16,58 +16,59 @@ the neighbor planes west, the tunnel planes east, each with its wrapper strip, t
 their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
 shows the placed top.
 
-**Status: not signed off.** The slice passes sign-off (`SIGNOFF PASS bier_slice`, 27 checks); the top does not
-yet. Both levels reach GDS; the figures and the open items are below and in `signoff/pending`.
+**Status: not signed off yet at the top.** The slice passes sign-off (`SIGNOFF PASS bier_slice`,
+runs/signoff_slice_02.rst, on the layout before the SLVT clock tree). The top's whole sign-off run on the current
+layout has not finished; its `equiv`, `rtl`, `slack`, `electrical`, `parasitics` and `corners` checks pass on it.
+Both levels reach GDS, the own checks all pass, and `signoff/pending` is empty.
 
 ## Targets and results
 
-Flow figures are from the builds of commit d5c269c (`make slice top`, THREADS=8); sign-off figures from the
-whole runs recorded in `runs/signoff_slice_01.rst` and `runs/signoff_top_01.rst`.
+Flow figures are from the builds of commit a50813e (`make top`, THREADS=8), recorded in runs/top_route_03.rst.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5% OCV, 851 ps | 0 ps | slice +59.3 ps, top +3.9 ps after extraction; flat across the hierarchy -5.7 ps | flow `final_wns.rpt`; `make flat-timing` |
-| hold at FF and SS, both modes | 0 ps | slice +7.9 ps, top +9.3 ps; flat +7.9 ps (func, FF), +7.2 ps (shift, FF) | flow; `make flat-timing` |
-| sign-off slack | 0 ps | slice setup +73.8 ps, hold +4.9 ps (SIGNOFF PASS); top: TOP_SLACK | whole sign-off runs |
-| router violations | 0 | 0 at both levels | `route_drc.rpt`, `eco_drc.rpt` |
+| placed setup at SS, 5% OCV | within 43 ps of 0 | slice +29.1 ps, top +28.2 ps | flow `place_wns.rpt` |
+| setup at SS, 5% OCV, 851 ps | 0 ps | slice +33.3 ps, top +25.8 ps after extraction; flat across the hierarchy +8.5 ps | flow `final_wns.rpt`; `make flat-timing` |
+| hold at FF and SS, both modes | 0 ps | slice +7.2 ps, top +7.6 ps; flat +9.0 ps (func, FF), +1.7 ps (shift, FF) | flow; `make flat-timing` |
+| sign-off slack | 0 ps | top: `slack` passes, 36 of 36 items; slice: setup +21.8 ps, hold +8.2 ps on the layout before | whole sign-off runs |
+| slack left on the engines' copy-valid term for the ECO | about 40 ps | +222.5 ps and +234.3 ps, routed slice at SS | `make eco-margin` |
+| router violations | 0 | 0 at both levels (global routing left 4 and 52 tracks of overflow, cleared by the detailed router) | `route_drc.rpt`, `eco_drc.rpt` |
 | engine_copy_rate | 1.0 | 1.000 | bench run `workload` |
 | copies per cycle, four slices loaded | 4 streams | 4.000 | bench run `workload` |
 | liveness to first honouring copy | 6 cycles | 6 cycles in every run with primary copies | bench, all runs |
-| cells per slice (synthesized) | 144,000 ceiling, 72,000 estimate | 89,497 (94,891 standard cells after routing) | `synth_cells.rpt`, `make vt-share` |
-| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 24,871 (52,493 after routing, port, repair and hold buffers included) | `synth_cells.rpt`, `make vt-share` |
+| cells per slice (synthesized) | 144,000 ceiling, 72,000 estimate | 89,488 (95,429 standard cells after routing) | `synth_cells.rpt`, `make vt-share` |
+| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 24,786 (47,899 after routing, port, repair and hold buffers included) | `synth_cells.rpt`, `make vt-share` |
 | slice utilization | 56% at the floorplan | 56.0% at the floorplan, 57% routed | floorplan check; `final_area.rpt` |
 | die aspect, channels | 2:1, at most 12 um | 794.9 x 397.4 um, 11.97 um | top floorplan log |
-| insertion delay at SS | 650 ps | 671.6 ps (the slice's own tree 319.5 ps) | `make clocks-top`, `make clocks-slice` |
-| skew within a slice, across the block | 60 ps, 120 ps | 19.1 ps, 57.2 ps at SS | `make clocks-top` |
-| SLVT share | 28% of cells | 11.4% of the whole block; the top's own cells 33.1%, each slice 8.4% | `make vt-share` |
-| static IR drop | 3% per rail | slice 0.33%; top TOP_IR | sign-off `ir` |
+| insertion delay at SS | 650 ps | 585.8 ps (the slice's own tree 265.7 ps) | `make clocks-top`, `make clocks-slice` |
+| skew within a slice, across the block | 60 ps, 120 ps | 19.8 ps, 45.8 ps at SS | `make clocks-top` |
+| SLVT share | 28% of cells | 13.3% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
+| static IR drop | 3% per rail | slice 0.33% on the layout before | sign-off `ir` |
 | RTL line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93.3% and 95% at both levels | `signoff --only mutants` |
-| equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top` |
-| scan shift through every chain | all pass | 8 slice chains (1,825 or 1,826 flops), 9 top chains through the slices | `make scan-slice scan-top` |
+| mutants caught | 85% and 70% | 93.3% and 95% (slice) | sign-off `mutants` |
+| equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top`; sign-off `equiv`, `rtl` |
+| scan shift through every chain | all pass | 8 slice chains (1,826 shift cycles), 9 top chains through the slices (8,547) | `make scan-slice scan-top` |
 | control outputs after reset | known | known in every sample, top RTL and slice netlist | `make reset-x-top reset-x-slice` |
 
 ## What is closed and what is open
 
-RTL freeze: commit da8b50a; at 56% utilization the slice outline is 171.342 x 280.800 um and the die
+RTL freeze: commit c52e8a0 (the function is unchanged since da8b50a; the last change links the slices' scan
+chains in the top's RTL); at 56% utilization the slice outline is 171.342 x 280.800 um and the die
 794.880 x 397.440 um (specification, "RTL freeze").
 
 Closed: the specification, interface and review documents; the cycle-accurate model and its vectors; the
 self-checking testbench (twelve runs in Verilator and the four-state simulator, mutants above both bars); full-size
-synthesis, floorplans, power grids, scan, placement, clock trees, routing, extraction and GDS at both levels with
-0 router violations; the slice's LEF and per-corner Liberty views; equivalence of both levels' routed netlists to
-the RTL; scan shift through every chain; the four-state check after reset; CI through detailed routing and GDS at
-full size (13 steps, 37 minutes on fresh clones of commits 3c44b71 and 1b9ea9f); the slice's sign-off (`SIGNOFF
-PASS`, runs/signoff_slice_01.rst).
+synthesis, floorplans, power grids, scan, placement (both levels within the placed-slack goal), clock trees within
+the insertion and skew limits, routing, extraction and GDS at both levels with 0 router violations; the slice's LEF
+and per-corner Liberty views, each corner written in a session of its own; equivalence of both levels' routed
+netlists to the RTL; flat timing across the hierarchy met in both modes; the SLVT share at every level; scan shift
+through every chain; the four-state check after reset; CI through detailed routing and GDS at full size.
 
-Open, each with its figure in `signoff/pending`:
-- Sign-off of the top: the `equiv` and `rtl` checks read the slices' scan_in pins, which the chains rewire, as
-  changed (a limit of the command's `[[inserted]]`, listed as `tool:`); eqcheck proves the routed top equal.
-- Flat setup across the hierarchy: -5.7 ps on a copy output.
-- Insertion delay: 671.6 ps against 650 ps.
-- SLVT share of the top's own cells: 33.1% against 28% (11.4% of the whole block).
-- The slice's placement stage reports -81.0 ps, because repair there stops early; the stage after the tree
-  recovers it (+30.0 ps), and the routed slice ends at +59.3 ps.
+Open:
+- The whole sign-off runs of both levels on the current layout (the slice's last PASS was on the layout before
+  the SLVT clock tree).
+- Global routing ends with a small overflow (4 tracks in the slice, 52 in the top's spine, one or two tracks an
+  edge), which the detailed router clears.
 - Review finding E1 (doc/design_review.rst): the SRAM wrappers' write data follow the read data, which puts a
   plane at about 4.3 mW under varied rows against the 3.5 mW of the drop analysis; not mended, since the RTL is
   frozen.
