@@ -154,3 +154,12 @@ macros).
      - 4 (slice), 52 (top) tracks
      - 0
      - 57% (slice), 64% (top)
+   * - :doc:`signoff_slice_03`
+     - slice
+     - sign-off, whole run, PASS
+     - +60.8
+     - 0
+     - +8.9
+     - n/a
+     - 0
+     - 56.9%

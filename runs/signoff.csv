@@ -3,15 +3,15 @@ bier_slice,bench_copies_per_cycle,4
 bier_slice,bench_cycles,4100
 bier_slice,bench_engine_copy_rate,1
 bier_slice,bench_liveness_latency_cycles,6
-bier_slice,cell_area_um2,13338.5
+bier_slice,cell_area_um2,13263.6
 bier_slice,core_area_um2,48112.8
 bier_slice,die_area_um2,48112.8
 bier_slice,excepted_endpoints,0
 bier_slice,exceptions,4
-bier_slice,hold_slack_ns,0.008156
+bier_slice,hold_slack_ns,0.008873
 bier_slice,period_ns,0.851
-bier_slice,power_mw,61.432
-bier_slice,setup_slack_ns,0.021839
+bier_slice,power_mw,61.8792
+bier_slice,setup_slack_ns,0.060774
 bier_slice,synth_cells,89488
 bier_slice,timed_endpoints,64412
-bier_slice,wire_length_um,1.07943e+06
+bier_slice,wire_length_um,1.08111e+06
