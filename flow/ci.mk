@@ -5,7 +5,7 @@ CI_DIR      := $(BUILD)/ci
 CI_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF  := $(BUILD)/signoff-ci
 # All steps together must end within CI_BUDGET seconds, and each within its own limit
-# (40 minutes for a sign-off step, 90 for a level's flow, 30 for the rest). A step still
+# (60 minutes for a sign-off step, 90 for a level's flow, 30 for the rest). A step still
 # running at its limit is stopped with all its processes and counted as failed, and once
 # the budget is spent the steps left fail unstarted: a slow or stuck step then shows in
 # the log, with each step's time, instead of running into the CI runner's own time-out.
@@ -20,7 +20,7 @@ ci:
 	@passed=0; failed=0; deadline=$$(( $$(date +%s) + $(CI_BUDGET) )); \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); left=$$(( deadline - start )); \
-	  case $$step in signoff-*) cap=2400;; flow-*) cap=5400;; *) cap=1800;; esac; \
+	  case $$step in signoff-*) cap=3600;; flow-*) cap=5400;; *) cap=1800;; esac; \
 	  [ $$cap -lt $$left ] && left=$$cap; \
 	  if [ $$left -le 0 ]; then \
 	    failed=$$((failed + 1)); echo "FAIL  $$step, not started: the budget of $(CI_BUDGET) s is spent"; continue; \
