@@ -352,7 +352,87 @@ def directed():
     case.read(STATUS)
     case.write(STATUS_CLEAR, 0xFFFFFFFF)
     case.read(STATUS)
+
+    search_sweep(case)
     return case
+
+
+# SEARCH TREE SWEEP
+SWEEP_ROW = 6 * 8 + 5
+SWEEP_REPEATS = 4                        # both banks of both engines of a slice
+
+
+def sweep_shapes():
+    """BitStrings that lead the lowest-ID searches of an engine through every node of both trees."""
+    # A node that merges the IDs of its two halves changes the result only when the lowest bit of the search
+    # lies in its lower half and the upper half holds a bit whose ID has a 1 where the lowest one has a 0.
+    # The sweep row binds position b to neighbor b mod 32 and tunnel b mod 16, so any 16 positions in a row
+    # have distinct IDs in both planes, and each step of a window clears one position. Each window but the
+    # first is led by the position below it, so that every pair of positions above 0 starts some search.
+    shapes = [mask_of(range(16))]
+    for low in range(7, 248, 8):
+        shapes.append(mask_of(range(low, min(low + 16, 256))))
+
+    # nodes over 32 positions and more
+    for span in (256, 128, 64, 32):
+        for low in range(0, 256, span):
+            shapes.append(mask_of((low, low + 2, low + span // 2 + 1)))
+    return shapes
+
+
+def offer_sweep(case, when, shapes):
+    """Offers each shape several times in a row on every slice and returns the shape of each header."""
+    # Packets back to back alternate between the two engines of a slice, and an engine fills its banks in turn.
+    shape_of = {}
+    for slice_index in range(model.SLICES):
+        for index, bits in enumerate(shapes):
+            for _ in range(SWEEP_REPEATS):
+                case.desc(slice_index, when, SWEEP_ROW, bits)
+                shape_of[case.stimulus.descs[-1].header] = index
+    return shape_of
+
+
+def every_bank(shape_of):
+    def check(outcome):
+        """each sweep packet must pass through both banks of every engine"""
+        # Banks are counted from the run's only core reset.
+        loads = {}
+        places = {index: set() for index in shape_of.values()}
+        for packet in sorted(outcome.packets, key=lambda packet: packet.fetched):
+            if packet.engine < 0:
+                continue
+            bank = loads.get(packet.engine, 0) % 2
+            loads[packet.engine] = loads.get(packet.engine, 0) + 1
+            if packet.header in shape_of:
+                places[shape_of[packet.header]].add((packet.engine, bank))
+        return all(len(seen) == 2 * model.ENGINES * model.SLICES for seen in places.values())
+
+    return check
+
+
+def sweep_end(case, start):
+    """First edge after the last copy, once every packet offered so far has finished."""
+    outcome = model.run(_prefix(case.stimulus, start + 8000))
+    if any(packet.finished < 0 for packet in outcome.packets) or len(outcome.packets) < len(case.stimulus.descs):
+        raise ValueError(f"{case.name}: the sweep from edge {start} does not finish")
+    return max(copy.when for copy in outcome.copies) + 1
+
+
+def search_sweep(case):
+    for bit in range(256):
+        case.bind(SWEEP_ROW, bit, bit % 32, bit % 16)
+    shapes = sweep_shapes()
+    subdomain = SWEEP_ROW >> 3
+
+    # every neighbor up: the primary search decides each copy
+    start = case.apb_idle_edge()
+    case.checks.append(every_bank(offer_sweep(case, start, shapes)))
+
+    # every neighbor down: the backup search decides each tunnel copy
+    down = sweep_end(case, start)
+    case.set_live(down, subdomain, range(32), False)
+    case.checks.append(every_bank(offer_sweep(case, down + 4, shapes)))
+    case.set_live(sweep_end(case, down), subdomain, range(32), True)
 
 
 # RANDOM TRAFFIC AGAINST RANDOM LIVENESS
