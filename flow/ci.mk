@@ -10,6 +10,10 @@ CI_SIGNOFF  := $(BUILD)/signoff-ci
 # the budget is spent the steps left fail unstarted: a slow or stuck step then shows in
 # the log, with each step's time, instead of running into the CI runner's own time-out.
 CI_BUDGET   ?= 9600
+
+# The sign-off steps use a fixed number of cores, so that their time repeats.
+CI_JOBS     ?= 8
+
 CI_STEPS    := signoff-slice signoff-top flow-slice early-slice floorplan-slice routed-slice \
                equivalence-slice flow-top early-top floorplan-top routed-top equivalence-top pytest
 
@@ -39,10 +43,10 @@ ci:
 
 # SOURCES, BENCH, MUTANTS AND COVERAGE
 ci-signoff-slice:
-	signoff run signoff/bier_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/bier_slice
+	signoff run signoff/bier_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_slice
 
 ci-signoff-top:
-	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/bier_frr
+	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_frr
 
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING AND GDS
 ci-flow-slice:
@@ -56,10 +60,10 @@ ci-flow-top:
 early_input = $(firstword $(wildcard $(BUILD)/$(1)/4_place.def) $(wildcard $(BUILD)/$(1)/1_synth.v) missing-$(1)-layout)
 
 ci-early-slice:
-	signoff run signoff/bier_slice.toml --early $(call early_input,bier_slice) --out $(CI_SIGNOFF)/bier_slice.early
+	signoff run signoff/bier_slice.toml --early $(call early_input,bier_slice) -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_slice.early
 
 ci-early-top:
-	signoff run signoff/bier_frr.toml --early $(call early_input,bier_frr) --out $(CI_SIGNOFF)/bier_frr.early
+	signoff run signoff/bier_frr.toml --early $(call early_input,bier_frr) -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_frr.early
 
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan-slice:
