@@ -476,9 +476,44 @@ def random_traffic(seed):
                     value &= ~live_bit(subdomain, neighbor)
             case.live(cursor, value)
             cursor += chance.between(8, 24)
+        move_sweep(case, rows[0], cursor + 20)
 
     case.read(STATUS)
     return case
+
+
+# FIRST BACKUP MOVE IN EVERY ENGINE BANK
+MOVE_SWEEP_GAP = 8
+
+
+def move_sweep(case, row, start):
+    """Every position of the row alone behind a down neighbor, in both banks of every engine."""
+    # The backup search of a move must include the bits that the move adds. A position left out of one
+    # bank's search shows only when that position is moved alone, as the packet's first and last move.
+    # Four packets back to back on a slice go to engines 0, 1, 0 and 1, so each engine fills both banks.
+    case.set_live(start, row >> 3, range(model.NEIGHBORS), False)
+    cursor = start + 4
+    for bit in range(model.BITS):
+        for slice_index in range(model.SLICES):
+            for _ in range(2 * model.ENGINES):
+                case.desc(slice_index, cursor, row, 1 << bit)
+        cursor += MOVE_SWEEP_GAP
+    case.checks.append(moved_in_every_bank)
+
+
+def moved_in_every_bank(outcome):
+    """each position must be moved alone to the backup loop in both banks of every engine"""
+    loads = {}
+    bank = {}
+    for packet in sorted(outcome.packets, key=lambda packet: packet.fetched):
+        if packet.fetched >= 0:
+            bank[packet.ident] = loads.get(packet.engine, 0) % 2
+            loads[packet.engine] = loads.get(packet.engine, 0) + 1
+    moved = {(decision.engine, bank[decision.packet.ident], model.lowest_bit(decision.mask))
+             for decision in outcome.decisions
+             if decision.action == "backup" and decision.mask == decision.packet.bitstring
+             and decision.mask & (decision.mask - 1) == 0}
+    return len(moved) == model.SLICES * model.ENGINES * 2 * model.BITS
 
 
 # SUSTAINED WORKLOAD
