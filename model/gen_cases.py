@@ -477,9 +477,65 @@ def random_traffic(seed):
             case.live(cursor, value)
             cursor += chance.between(8, 24)
         move_sweep(case, rows[0], cursor + 20)
+    else:
+        pointer_steps(case, rows, light + 840)
 
     case.read(STATUS)
     return case
+
+
+# GRANT ORDER AGAINST THE POINTER
+POINTER_STEP = 32                        # cycles per engine pair
+
+
+def pointer_steps(case, rows, start):
+    """For each engine e and each engine x from e + 2 to e - 1, e + 1 requests alone, x and e then request
+    with it, and e + 1 requests again after it has stopped, while x and e still do."""
+    # Once e + 1 stops, e is the last engine granted and the pointer must move to e + 1, which then leads the scan.
+    # Held at e + 2 instead, it would put e + 1 behind x and e, and its copy on another stream.
+    # Each position of these rows has its own neighbor, so a packet of n positions takes n copy steps.
+    chance = case.chance
+    engines = model.SLICES * model.ENGINES
+    case.live(start, ALL_BITS)
+
+    def send(slice_index, when, copies):
+        row = chance.pick(rows)
+        case.desc(slice_index, when, row, mask_of(chance.subset(case.positions(row), copies)))
+
+    def occupy(engine, when, copies, fill_first=True):
+        # Engine 1 of a slice is chosen only while engine 0 holds a packet.
+        slice_index, local = divmod(engine, model.ENGINES)
+        if local and fill_first:
+            send(slice_index, when - 1, 1)
+        send(slice_index, when, copies)
+
+    steps = []
+    cursor = start + 4
+    for engine in range(engines):
+        after = (engine + 1) % engines
+        for distance in range(2, engines):
+            other = (engine + distance) % engines
+            occupy(after, cursor, 9)
+            if other // model.ENGINES == engine // model.ENGINES:
+                occupy(other, cursor + 7, 14, fill_first=False)
+                occupy(engine, cursor + 8, 12, fill_first=False)
+            else:
+                occupy(other, cursor + 4, 14, fill_first=other - 1 != after)
+                occupy(engine, cursor + 8, 12)
+            occupy(after, cursor + 16, 1, fill_first=False)
+            steps.append((after, other, engine))
+            cursor += POINTER_STEP
+
+    def led_by_next(outcome):
+        """in every pointer step, e + 1 must lead x and e on the streams"""
+        streams = {}
+        for copy in outcome.copies:
+            streams.setdefault(copy.when, {})[copy.engine] = copy.stream
+        return all(any(all(index in order for index in step) and order[step[0]] < order[step[1]] < order[step[2]]
+                       for order in streams.values())
+                   for step in steps)
+
+    case.checks.append(led_by_next)
 
 
 # FIRST BACKUP MOVE IN EVERY ENGINE BANK

@@ -45,7 +45,7 @@ Flow figures are from the builds of commit a50813e (`make top`, THREADS=8), reco
 | SLVT share | 28% of cells | 13.3% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
 | static IR drop | 3% per rail | slice 0.33% on the layout before | sign-off `ir` |
 | RTL line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93.3% and 95% (slice) | sign-off `mutants` |
+| mutants caught | 85% and 70% | 93.3% and 95% at both levels | sign-off `mutants` |
 | equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top`; sign-off `equiv`, `rtl` |
 | scan shift through every chain | all pass | 8 slice chains (1,826 shift cycles), 9 top chains through the slices (8,547) | `make scan-slice scan-top` |
 | control outputs after reset | known | known in every sample, top RTL and slice netlist | `make reset-x-top reset-x-slice` |
