@@ -556,9 +556,100 @@ def random_traffic(seed):
                     value &= ~live_bit(subdomain, neighbor)
             case.live(cursor, value)
             cursor += chance.between(8, 24)
+        move_sweep(case, rows[0], cursor + 20)
+    else:
+        pointer_steps(case, rows, light + 840)
 
     case.read(STATUS)
     return case
+
+
+# GRANT ORDER AGAINST THE POINTER
+POINTER_STEP = 32                        # cycles per engine pair
+
+
+def pointer_steps(case, rows, start):
+    """For each engine e and each engine x from e + 2 to e - 1, e + 1 requests alone, x and e then request
+    with it, and e + 1 requests again after it has stopped, while x and e still do."""
+    # Once e + 1 stops, e is the last engine granted and the pointer must move to e + 1, which then leads the scan.
+    # Held at e + 2 instead, it would put e + 1 behind x and e, and its copy on another stream.
+    # Each position of these rows has its own neighbor, so a packet of n positions takes n copy steps.
+    chance = case.chance
+    engines = model.SLICES * model.ENGINES
+    case.live(start, ALL_BITS)
+
+    def send(slice_index, when, copies):
+        row = chance.pick(rows)
+        case.desc(slice_index, when, row, mask_of(chance.subset(case.positions(row), copies)))
+
+    def occupy(engine, when, copies, fill_first=True):
+        # Engine 1 of a slice is chosen only while engine 0 holds a packet.
+        slice_index, local = divmod(engine, model.ENGINES)
+        if local and fill_first:
+            send(slice_index, when - 1, 1)
+        send(slice_index, when, copies)
+
+    steps = []
+    cursor = start + 4
+    for engine in range(engines):
+        after = (engine + 1) % engines
+        for distance in range(2, engines):
+            other = (engine + distance) % engines
+            occupy(after, cursor, 9)
+            if other // model.ENGINES == engine // model.ENGINES:
+                occupy(other, cursor + 7, 14, fill_first=False)
+                occupy(engine, cursor + 8, 12, fill_first=False)
+            else:
+                occupy(other, cursor + 4, 14, fill_first=other - 1 != after)
+                occupy(engine, cursor + 8, 12)
+            occupy(after, cursor + 16, 1, fill_first=False)
+            steps.append((after, other, engine))
+            cursor += POINTER_STEP
+
+    def led_by_next(outcome):
+        """in every pointer step, e + 1 must lead x and e on the streams"""
+        streams = {}
+        for copy in outcome.copies:
+            streams.setdefault(copy.when, {})[copy.engine] = copy.stream
+        return all(any(all(index in order for index in step) and order[step[0]] < order[step[1]] < order[step[2]]
+                       for order in streams.values())
+                   for step in steps)
+
+    case.checks.append(led_by_next)
+
+
+# FIRST BACKUP MOVE IN EVERY ENGINE BANK
+MOVE_SWEEP_GAP = 8
+
+
+def move_sweep(case, row, start):
+    """Every position of the row alone behind a down neighbor, in both banks of every engine."""
+    # The backup search of a move must include the bits that the move adds. A position left out of one
+    # bank's search shows only when that position is moved alone, as the packet's first and last move.
+    # Four packets back to back on a slice go to engines 0, 1, 0 and 1, so each engine fills both banks.
+    case.set_live(start, row >> 3, range(model.NEIGHBORS), False)
+    cursor = start + 4
+    for bit in range(model.BITS):
+        for slice_index in range(model.SLICES):
+            for _ in range(2 * model.ENGINES):
+                case.desc(slice_index, cursor, row, 1 << bit)
+        cursor += MOVE_SWEEP_GAP
+    case.checks.append(moved_in_every_bank)
+
+
+def moved_in_every_bank(outcome):
+    """each position must be moved alone to the backup loop in both banks of every engine"""
+    loads = {}
+    bank = {}
+    for packet in sorted(outcome.packets, key=lambda packet: packet.fetched):
+        if packet.fetched >= 0:
+            bank[packet.ident] = loads.get(packet.engine, 0) % 2
+            loads[packet.engine] = loads.get(packet.engine, 0) + 1
+    moved = {(decision.engine, bank[decision.packet.ident], model.lowest_bit(decision.mask))
+             for decision in outcome.decisions
+             if decision.action == "backup" and decision.mask == decision.packet.bitstring
+             and decision.mask & (decision.mask - 1) == 0}
+    return len(moved) == model.SLICES * model.ENGINES * 2 * model.BITS
 
 
 # SUSTAINED WORKLOAD
