@@ -44,7 +44,7 @@ Flow figures are from the builds of commit a50813e (`make top`, THREADS=8), reco
 | skew within a slice, across the block | 60 ps, 120 ps | 19.8 ps, 45.8 ps at SS | `make clocks-top` |
 | SLVT share | 28% of cells | 13.3% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
 | static IR drop | 3% per rail | slice 0.33% on the layout before | sign-off `ir` |
-| RTL line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
+| RTL line and branch coverage | 90% | slice 100% and 100%; top 100% and 99.2% (the reset synchronizers' `test_mode` bypass is not taken by the functional bench) | sign-off `coverage` |
 | mutants caught | 85% and 70% | slice 96.7% and 95%, top 93.3% and 95% | sign-off `mutants` |
 | equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top`; sign-off `equiv`, `rtl` |
 | scan shift through every chain | all pass | 8 slice chains (1,826 shift cycles), 9 top chains through the slices (8,547) | `make scan-slice scan-top` |
