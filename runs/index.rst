@@ -163,3 +163,12 @@ macros).
      - n/a
      - 0
      - 56.9%
+   * - :doc:`bench_mutants_01`
+     - both
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
