@@ -360,7 +360,10 @@ balancing the top leaves against the slices               50 ps
 The clock pin of slice 0 lies about 600 um from the corner, so the 300 ps of the top are tight, and the split is
 measured at the first clock tree of each level. The top tree is balanced against the slice latency that the
 timing view of the slice gives. Skew must stay under 60 ps within a partition and 120 ps across the block, to
-match the egress pipelines. The ``pclk`` tree serves only the ``pclk`` side of the bridge near the north edge
+match the egress pipelines. Both trees are built from SLVT buffers, because with LVT buffers the insertion
+delay came to 675 ps (trunk about 375 ps, slice about 300 ps). With SLVT buffers it is 586 ps, of which the
+slice takes 266 ps. The slice's SLVT share rose from 5.9% to 12.0% with this change, still well under the
+limit. The ``pclk`` tree serves only the ``pclk`` side of the bridge near the north edge
 and is short.
 
 The registers of each engine sit behind one clock gate (``bier_clock_gate``). Its enable is high while the

@@ -172,3 +172,12 @@ macros).
      - n/a
      - n/a
      - n/a
+   * - :doc:`signoff_top_01`
+     - top
+     - sign-off, whole run, PASS
+     - +19.0
+     - 0
+     - +0.2
+     - n/a
+     - 0
+     - 64.4%
