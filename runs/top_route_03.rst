@@ -100,3 +100,14 @@ Slack left on the engines' copy-valid term for the ECO, routed slice at SS (``ma
 
 An earlier try to list the slices' pins under ``[[inserted]] ports`` (``g_slice*u_slice/scan_in*``) was refused by
 sign-off: ``[[inserted]] ports: g_slice*u_slice/scan_in* matches no port of the final netlist``.
+
+Trial not kept: the overflow at the slices' pin edge
+----------------------------------------------------
+
+Every overflowed edge of the top lies in the spine's lowest gcells, between y = 282.7 um and 289 um, just
+above the slices' north edge (280.8 um), and is one or two tracks over on a horizontal layer. A soft blockage
+at 50% density over the first 6.48 um of rows above the slices, tried from the floorplan on in a separate build
+folder, raised the overflow from 52 to 74 tracks, still all in the gcell row at 282.7 um, and moved setup after
+the tree from -22.4 to -6.8 ps and at global route from +11.8 to +22.1 ps. The crowding therefore comes from the
+wires that turn into the slices' north pins, not from the density of the cells there, and the trial was not
+kept.
