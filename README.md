@@ -112,7 +112,8 @@ whole run of commit 3fa2301 took 43 minutes (13 passed, 0 failed, with `CI_JOBS=
 `make slice` and `make top` build each level to GDS under `build/` (one stage a database, redone when the content
 of its inputs changes). `make signoff` builds both levels, runs the sign-off command on each and then the own
 checks: `scan-slice`, `scan-top`, `reset-x-top`, `reset-x-slice`, `vt-share`, `flat-timing`, `clocks-slice`,
-`clocks-top`, `equivalence-slice` and `equivalence-top`, each also a target of its own.
+`clocks-top`, `equivalence-slice` and `equivalence-top`, each also a target of its own; `make eco-margin` reads
+the slack on the engines' copy-valid term in the routed slice.
 `scripts/run_bench.sh` runs the twelve bench runs in the simulator alone.
 
 Required tools: the sign-off command `signoff`, which is the project's sign-off and whose checks the project does not
