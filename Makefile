@@ -41,11 +41,13 @@ slice_SCAN       := 8
 slice_ASYNC      :=
 slice_MAX_LAYER  := M6
 slice_PLACE_DENSITY := 0.60
+slice_ROUTE_TARGET :=
 slice_CLOCK_LAYERS := M2-M6
 slice_CLOCK_RC     := M5
 slice_CLOCK_NDR    :=
 slice_CLOCK_TREE_ARGS :=
 slice_VT_TARGET    :=
+slice_ECO_SETUP_MARGIN :=
 
 CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS         := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -66,11 +68,18 @@ top_SCAN         := 9
 top_ASYNC        := rst_n presetn
 top_MAX_LAYER    := M7
 top_PLACE_DENSITY := 0.60
+# Routing demand that placement aims at, as a share of the global router's
+# capacity (the placer's default is 1.0). At 1.0 the bottom rows of the spine,
+# where the copies and liveness wires meet the slices' pins and the crossbar,
+# left the global route 1 to 2 tracks over on some 50 gcell edges beside the
+# M5 straps (runs/top_route_04.rst).
+top_ROUTE_TARGET := 0.8
 top_CLOCK_LAYERS := M5-M7
 top_CLOCK_RC     := M7
 top_CLOCK_NDR    := full
 top_CLOCK_TREE_ARGS :=
 top_VT_TARGET    := 24
+top_ECO_SETUP_MARGIN := 30
 
 # STAGES OF ONE LEVEL
 # $(1): slice or top
@@ -80,7 +89,8 @@ $(1)_RTL    := $$(call rtl_files,$$($(1)_DESIGN))
 $(1)_ENV     = DESIGN=$$($(1)_DESIGN) RESULTS=$$($(1)_DIR) REPORTS=$$($(1)_DIR)/reports \
                MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" SDC_FILE=$$($(1)_SDC)
 $(1)_PLACE_ENV = SCAN_CHAINS=$$($(1)_SCAN) ASYNC_PORTS="$$($(1)_ASYNC)" MAX_LAYER=$$($(1)_MAX_LAYER) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) \
-                 CLOCK_LAYERS=$$($(1)_CLOCK_LAYERS) CLOCK_RC=$$($(1)_CLOCK_RC) CLOCK_NDR=$$($(1)_CLOCK_NDR) CLOCK_TREE_ARGS="$$($(1)_CLOCK_TREE_ARGS)"
+                 CLOCK_LAYERS=$$($(1)_CLOCK_LAYERS) CLOCK_RC=$$($(1)_CLOCK_RC) CLOCK_NDR=$$($(1)_CLOCK_NDR) CLOCK_TREE_ARGS="$$($(1)_CLOCK_TREE_ARGS)" \
+                 $$(if $$($(1)_ROUTE_TARGET),ROUTE_TARGET=$$($(1)_ROUTE_TARGET))
 $(1)_PNR     = env $$($(1)_ENV) $$(PNR_CMD)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
@@ -146,10 +156,10 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 
 # hold repair on extracted wires, and fillers
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb $$($(1)_SDC) FORCE
-	$$(call stamp,$$^ flow/eco.tcl flow/vt_recover.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET))
+	$$(call stamp,$$^ flow/eco.tcl flow/vt_recover.tcl flow/hold_trim.tcl flow/read_corners.tcl flow/electrical.tcl,$$(PNR_VERSION) $$(THREADS) $$($(1)_ENV) $$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET) $$(if $$($(1)_ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN)))
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
-	$$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
+	$$($(1)_PLACE_ENV) VT_TARGET=$$($(1)_VT_TARGET) $$(if $$($(1)_ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN)) $$($(1)_PNR) $$(PNR_LOG) $$($(1)_DIR)/logs/6_eco.log flow/eco.tcl
 
 # extraction and the final database
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_eco.odb $$($(1)_SDC) FORCE

@@ -14,10 +14,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFF* SDF
 # read 8 descriptor inputs 1.4 ps short of hold that this stage read as met.
 # Their minimum input delay is lowered by 3 ps here, for the repair only, so
 # that these port paths alone keep that much in hand.
+# In the shift mode the top's APB scan input, scan_in[8] on pclk, gets the
+# same margin against its own clock: it read 0.2 ps of hold at sign-off
+# without it.
 proc port_hold_margin {} {
   set ports [get_ports -quiet {desc_valid* desc_bitstring* desc_header* live_up*}]
   if {[llength $ports]} {
     set_input_delay {*}[at_mean_arrival clk] -min -3 $ports
+  }
+  if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift" && [llength [get_clocks -quiet pclk]]} {
+    set ports [get_ports -quiet {scan_in[8]}]
+    if {[llength $ports]} {
+      set_input_delay {*}[at_mean_arrival pclk] -min -3 $ports
+    }
   }
 }
 
@@ -44,6 +53,20 @@ repair_timing -hold -hold_margin -0.1
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC_FILE)
 port_hold_margin
+
+# SETUP ON EXTRACTED WIRES
+# Where a level sets ECO_SETUP_MARGIN (ps), setup is repaired here on the full
+# extraction with that much in hand: first hold buffers that earlier stages
+# put on paths now short of the margin come out where at least 15 ps of hold
+# at FF stays (flow/hold_trim.tcl), then cells are sized. On the top, such
+# buffers left the liveness inputs 4 ps of setup with 52 ps of hold at FF,
+# and sign-off has read the top's setup about 7 ps worse than this flow
+# (runs/top_route_04.rst).
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  source flow/hold_trim.tcl
+  trim_hold_buffers $::env(ECO_SETUP_MARGIN) 15
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 
 # SLVT SHARE
 # Where a level sets VT_TARGET (percent of its own cells), SLVT cells with

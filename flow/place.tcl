@@ -40,7 +40,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# A level may set ROUTE_TARGET, the routing demand (share of capacity) at
+# which routability-driven placement starts to spread the cells of a crowded
+# area; the placer's default is 1.0.
+set route_target {}
+if {[info exists ::env(ROUTE_TARGET)] && $::env(ROUTE_TARGET) ne ""} {
+  set route_target [list -routability_target_rc_metric $::env(ROUTE_TARGET)]
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$route_target
 
 source flow/scan_stitch.tcl
 

@@ -42,6 +42,15 @@ def violations(path):
     return len(re.findall(r"^violation type:", text, re.MULTILINE))
 
 
+def overflow(path):
+    text = Path(path).read_text()
+    match = re.search(r"^global route overflow: (\d+) gcell edges after the first route, (\d+) after\s+"
+                      r"the repair's update, (\d+) in the route for detailed routing\s*$", text, re.MULTILINE)
+    if not match:
+        raise FlowError(f"{path}: no overflow line")
+    return tuple(int(group) for group in match.groups())
+
+
 def check(level, build, pending):
     design = LEVELS[level]
     reports = Path(build) / design / "reports"
@@ -67,11 +76,20 @@ def check(level, build, pending):
             failures.append(f"{line}, and signoff/pending lists no {design}:routing")
         else:
             print(line)
+    # GLOBAL ROUTE OVERFLOW
+    # The route that detailed routing starts from: gcell edges over capacity.
+    first, repair, final = overflow(reports / "route_overflow.rpt")
+    line = (f"{design}: global route overflow on {final} gcell edges in the route for detailed routing "
+            f"({first} after the first route, {repair} after the repair's update)")
+    if final and f"{design}:overflow" not in pending:
+        failures.append(f"{line}, and signoff/pending lists no {design}:overflow")
+    else:
+        print(line)
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a level's routed flow to its slack and router results.")
+    parser = argparse.ArgumentParser(description="Holds a level's routed flow to its slack, global route overflow and router results.")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
