@@ -151,7 +151,7 @@ macros).
      - +33.3 (slice), +25.8 (top)
      - 0
      - +7.2 (slice), +7.6 (top)
-     - 4 (slice), 52 (top) tracks
+     - 0 (slice; 4 was a round's figure, see top_route_04), 52 (top) tracks
      - 0
      - 57% (slice), 64% (top)
    * - :doc:`signoff_slice_03`
@@ -181,3 +181,12 @@ macros).
      - n/a
      - 0
      - 64.4%
+   * - :doc:`top_route_04`
+     - top
+     - routed, extracted, GDS
+     - +24.8
+     - 0
+     - +8.6
+     - 0 gcell edges over capacity before detailed routing (1 after the repair's update)
+     - 0
+     - 65%

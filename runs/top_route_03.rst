@@ -111,3 +111,6 @@ folder, raised the overflow from 52 to 74 tracks, still all in the gcell row at 
 the tree from -22.4 to -6.8 ps and at global route from +11.8 to +22.1 ps. The crowding therefore comes from the
 wires that turn into the slices' north pins, not from the density of the cells there, and the trial was not
 kept.
+
+The slice's "4 tracks" above was the last overflow line printed during the router's rounds; its global route
+ended with no edge over capacity (runs/top_route_04.rst).
