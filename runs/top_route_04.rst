@@ -166,6 +166,6 @@ Global route, from ``reports/route_overflow.rpt``::
 Detailed routing ended with 0 violations at both levels, in the route stage and in the ECO. The later incremental
 updates, which route only what the repairs on extracted wires change (the route stage's repair rounds and the
 ECO, whose SLVT recovery swaps 4,777 cells and takes the wires of their nets off), end with 3 and 26 edges over
-the adjusted capacity on the top, all with free tracks (the router's own words), and the detailed router then
+the adjusted capacity on the top, each edge still with free tracks, and the detailed router then
 wires them with 0 violations; these updates are not counted as the global route above. The top's ECO moved the
 SLVT share of its own cells to 24.0% (12,034 of 50,143 cells).

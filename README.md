@@ -16,37 +16,44 @@ the neighbor planes west, the tunnel planes east, each with its wrapper strip, t
 their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
 shows the placed top.
 
-**Status: signed off at both levels.** The slice and the top each pass sign-off on the current layout
-(`SIGNOFF PASS bier_slice`, 27 checks, runs/signoff_slice_03.rst; `SIGNOFF PASS bier_frr`, 29 checks, with the
-four slices as hardened blocks, runs/signoff_top_01.rst). The own checks all pass and `signoff/pending` is empty.
+**Status: the slice is signed off; the top's new layout has passed every check but one in whole runs, without a
+complete PASS yet.** The slice passes sign-off on the current layout (`SIGNOFF PASS bier_slice`, 27 checks,
+runs/signoff_slice_03.rst). The top's layout changed at commit 88d716f to clear its global-route overflow
+(runs/top_route_04.rst). Its first whole run on that layout passed 28 checks and failed `levels`, because the build
+folder lacked the slice's sign-off output; with it in place, `signoff run --only levels` passes. The second whole
+run had passed 28 checks (all but `routing`, which was still running) when this was written; its verdict is not
+recorded here (runs/signoff_top_02.rst). The top's last whole PASS is on the previous layout
+(runs/signoff_top_01.rst). The own checks all pass and `signoff/pending` is empty.
 The functional ECO has not started.
 
 ## Targets and results
 
-Flow figures are from the builds of commit a50813e (`make top`, THREADS=8), recorded in runs/top_route_03.rst;
-a fresh clone's CI run of commit 3fa2301 rebuilt both levels to the same DEF files. Sign-off figures are from the
-whole runs of both levels on that layout.
+Flow figures are from the build of commit 88d716f (`make top`, THREADS=8), recorded in runs/top_route_04.rst.
+The slice's DEF, GDS and views in that build are byte-identical to those of commit a50813e, whose whole sign-off
+run (runs/signoff_slice_03.rst) gives the slice's sign-off figures; the top's come from its whole runs on the
+layout of 88d716f (runs/signoff_top_02.rst), which passed every check but `levels` and `routing` as noted above.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| placed setup at SS, 5% OCV | within 43 ps of 0 | slice +29.1 ps, top +28.2 ps | flow `place_wns.rpt` |
-| setup at SS, 5% OCV, 851 ps | 0 ps | slice +33.3 ps, top +25.8 ps after extraction; flat across the hierarchy +8.5 ps | flow `final_wns.rpt`; `make flat-timing` |
-| hold at FF and SS, both modes | 0 ps | slice +7.2 ps, top +7.6 ps; flat +9.0 ps (func, FF), +1.7 ps (shift, FF) | flow; `make flat-timing` |
-| sign-off slack | 0 ps | slice setup +60.8 ps, hold +8.9 ps; top setup +19.0 ps, hold +8.9 ps (func), +0.2 ps (shift, a scan input) | whole sign-off runs |
+| placed setup at SS, 5% OCV | within 43 ps of 0 | slice +29.1 ps, top +6.8 ps | flow `place_wns.rpt` |
+| setup at SS, 5% OCV, 851 ps | 0 ps | slice +33.3 ps, top +24.8 ps after extraction; flat across the hierarchy +25.0 ps | flow `final_wns.rpt`; `make flat-timing` |
+| hold at FF and SS, both modes | 0 ps | slice +7.2 ps, top +8.6 ps; flat +8.6 ps (func, FF), +5.5 ps (shift, FF) | flow; `make flat-timing` |
+| sign-off slack | 0 ps | slice setup +60.8 ps, hold +8.9 ps; top setup +37.8 ps, hold +8.6 ps (func), +4.4 ps (shift, the APB scan input) | whole sign-off runs |
 | slack left on the engines' copy-valid term for the ECO | about 40 ps | +222.5 ps and +234.3 ps, routed slice at SS | `make eco-margin` |
-| router violations | 0 | 0 at both levels (global routing left 4 and 52 tracks of overflow, cleared by the detailed router) | `route_drc.rpt`, `eco_drc.rpt` |
+| global route overflow | none | 0 gcell edges over capacity in the route for detailed routing at both levels (the top's repair update left 1, and the repaired netlist was routed again in full) | `route_overflow.rpt` |
+| router violations | 0 | 0 at both levels | `route_drc.rpt`, `eco_drc.rpt` |
 | engine_copy_rate | 1.0 | 1.000 | bench run `workload` |
 | copies per cycle, four slices loaded | 4 streams | 4.000 | bench run `workload` |
 | liveness to first honouring copy | 6 cycles | 6 cycles in every run with primary copies | bench, all runs |
 | cells per slice (synthesized) | 144,000 ceiling, 72,000 estimate | 89,488 (95,429 standard cells after routing) | `synth_cells.rpt`, `make vt-share` |
-| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 24,786 (47,899 after routing, port, repair and hold buffers included) | `synth_cells.rpt`, `make vt-share` |
+| top own cells (synthesized) | 52,000 ceiling, 26,000 estimate | 24,786 (50,146 after routing, port, repair and hold buffers included) | `synth_cells.rpt`, `make vt-share` |
 | slice utilization | 56% at the floorplan | 56.0% at the floorplan, 57% routed | floorplan check; `final_area.rpt` |
 | die aspect, channels | 2:1, at most 12 um | 794.9 x 397.4 um, 11.97 um | top floorplan log |
-| insertion delay at SS | 650 ps | 585.8 ps (the slice's own tree 265.7 ps) | `make clocks-top`, `make clocks-slice` |
-| skew within a slice, across the block | 60 ps, 120 ps | 19.8 ps, 45.8 ps at SS | `make clocks-top` |
-| SLVT share | 28% of cells | 13.3% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
-| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.52%, top 1.20% (VDD), 1.72% together | sign-off `ir` |
-| power on the workload | no limit | slice 61.9 mW, block 303.3 mW at TT | sign-off `power` |
+| insertion delay at SS | 650 ps | 568.8 ps (the slice's own tree 265.7 ps) | `make clocks-top`, `make clocks-slice` |
+| skew within a slice, across the block | 60 ps, 120 ps | 19.8 ps, 42.9 ps at SS | `make clocks-top` |
+| SLVT share | 28% of cells | 13.4% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
+| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.52%; top 1.20% (VDD) on the previous layout, passed on the new one (figure not read out) | sign-off `ir` |
+| power on the workload | no limit | slice 61.9 mW; block 303.3 mW at TT on the previous layout, passed on the new one (figure not read out) | sign-off `power` |
 | RTL line and branch coverage | 90% | slice 100% and 100%; top 100% and 99.2% (the reset synchronizers' `test_mode` bypass is not taken by the functional bench) | sign-off `coverage` |
 | mutants caught | 85% and 70% | slice 96.7% and 95%, top 93.3% and 95% | sign-off `mutants` |
 | equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top`; sign-off `equiv`, `rtl` |
@@ -66,12 +73,12 @@ the insertion and skew limits, routing, extraction and GDS at both levels with 0
 and per-corner Liberty views, each corner written in a session of its own; equivalence of both levels' routed
 netlists to the RTL; flat timing across the hierarchy met in both modes; the SLVT share at every level; scan shift
 through every chain; the four-state check after reset; CI through detailed routing and GDS at full size; the
-whole sign-off runs of the slice and of the top.
+whole sign-off runs of the slice and of the top; a global route with no gcell edge over capacity at both levels
+ahead of detailed routing.
 
 Open:
-- Global routing ends with a small overflow (4 tracks in the slice, 52 in the top's spine, one or two tracks an
-  edge), which the detailed router clears.
-- Hold at the top's `pclk` scan input is +0.2 ps at sign-off, the thinnest margin left.
+- The top's second whole sign-off run on the layout of 88d716f had not ended (`routing` still running) when this
+  was written; a whole run with a PASS verdict on this layout is still to be recorded.
 - Five mutants survive (runs/bench_mutants_01.rst), each judged from the RTL to change no output that the bench
   can reach, without a proof.
 - Review finding E1 (doc/design_review.rst): the SRAM wrappers' write data follow the read data, which puts a
@@ -104,10 +111,11 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the layout flow at full size through
 detailed routing and GDS at both levels, `signoff run --early` on each placed DEF, the floorplan check, the check
-of routed slack and router violations against `signoff/pending`, the equivalence proof of each level's newest
+of routed slack, global-route overflow and router violations against `signoff/pending`, the equivalence proof of each level's newest
 netlist, and the pytest checks, and ends with a `N passed, N failed` line. Each step prints its time and has
 a time limit, and all of them together must end within 160 minutes (`flow/ci.mk`); on a fresh clone here the
-whole run of commit 3fa2301 took 43 minutes (13 passed, 0 failed, with `CI_JOBS=4` beside a sign-off run).
+whole run of commit b50ac8a took 39 minutes (13 passed, 0 failed, with `CI_JOBS=4` beside a sign-off run) and
+rebuilt both levels to DEF files byte-identical to those of the signed-off build.
 
 `make slice` and `make top` build each level to GDS under `build/` (one stage a database, redone when the content
 of its inputs changes). `make signoff` builds both levels, runs the sign-off command on each and then the own
