@@ -190,3 +190,12 @@ macros).
      - 0 gcell edges over capacity before detailed routing (1 after the repair's update)
      - 0
      - 65%
+   * - :doc:`signoff_top_03`
+     - top
+     - sign-off, whole run, PASS
+     - +37.8
+     - 0
+     - +4.4
+     - n/a
+     - 0
+     - 64.5%

@@ -3,19 +3,19 @@ bier_frr,bench_copies_per_cycle,4
 bier_frr,bench_cycles,4100
 bier_frr,bench_engine_copy_rate,1
 bier_frr,bench_liveness_latency_cycles,6
-bier_frr,cell_area_um2,7702.61
+bier_frr,cell_area_um2,8198.32
 bier_frr,core_area_um2,315917
 bier_frr,die_area_um2,315917
 bier_frr,excepted_endpoints,10070
 bier_frr,exceptions,18
-bier_frr,hold_slack_ns,0.000236
+bier_frr,hold_slack_ns,0.004426
 bier_frr,max_delays_ns,56.8615
 bier_frr,period_ns,0.851
-bier_frr,power_mw,303.307
-bier_frr,setup_slack_ns,0.019044
+bier_frr,power_mw,303.726
+bier_frr,setup_slack_ns,0.037797
 bier_frr,synth_cells,24774
 bier_frr,timed_endpoints,45682
-bier_frr,wire_length_um,2.02497e+06
+bier_frr,wire_length_um,2.05659e+06
 bier_slice,bench_copies_per_cycle,4
 bier_slice,bench_cycles,4100
 bier_slice,bench_engine_copy_rate,1

@@ -6,7 +6,7 @@ the slices as hardened blocks, the slice's PASS of runs/signoff_slice_03.rst bes
 Liberty and RTL are byte-identical to those that run judged) and an empty pending list.
 
 When this record was written, 2 hours 18 minutes in, the run had passed 28 checks and was still in ``routing``;
-its verdict is not recorded here, and this layout has no whole-run PASS yet.
+its verdict is not recorded here. The whole run that followed, runs/signoff_top_03.rst, passed.
 
 A first whole run on the same layout (``-j 6``, 2 hours 5 minutes) passed 28 checks and failed ``levels``:
 "bier_slice: no run of its own has judged this GDS". The layout had been built in a second build folder, to which

@@ -16,22 +16,18 @@ the neighbor planes west, the tunnel planes east, each with its wrapper strip, t
 their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
 shows the placed top.
 
-**Status: the slice is signed off; the top's new layout has passed every check but one in whole runs, without a
-complete PASS yet.** The slice passes sign-off on the current layout (`SIGNOFF PASS bier_slice`, 27 checks,
-runs/signoff_slice_03.rst). The top's layout changed at commit 88d716f to clear its global-route overflow
-(runs/top_route_04.rst). Its first whole run on that layout passed 28 checks and failed `levels`, because the build
-folder lacked the slice's sign-off output; with it in place, `signoff run --only levels` passes. The second whole
-run had passed 28 checks (all but `routing`, which was still running) when this was written; its verdict is not
-recorded here (runs/signoff_top_02.rst). The top's last whole PASS is on the previous layout
-(runs/signoff_top_01.rst). The own checks all pass and `signoff/pending` is empty.
+**Status: signed off at both levels.** The slice passes sign-off on the current layout (`SIGNOFF PASS bier_slice`,
+27 checks, runs/signoff_slice_03.rst), and the top on the layout of commit 88d716f, which cleared its global-route
+overflow (runs/top_route_04.rst), with the slices as hardened blocks (`SIGNOFF PASS bier_frr`, 29 checks,
+runs/signoff_top_03.rst). The own checks all pass and `signoff/pending` is empty.
 The functional ECO has not started.
 
 ## Targets and results
 
 Flow figures are from the build of commit 88d716f (`make top`, THREADS=8), recorded in runs/top_route_04.rst.
 The slice's DEF, GDS and views in that build are byte-identical to those of commit a50813e, whose whole sign-off
-run (runs/signoff_slice_03.rst) gives the slice's sign-off figures; the top's come from its whole runs on the
-layout of 88d716f (runs/signoff_top_02.rst), which passed every check but `levels` and `routing` as noted above.
+run (runs/signoff_slice_03.rst) gives the slice's sign-off figures; the top's come from its whole run on the layout
+of 88d716f (runs/signoff_top_03.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -52,8 +48,8 @@ layout of 88d716f (runs/signoff_top_02.rst), which passed every check but `level
 | insertion delay at SS | 650 ps | 568.8 ps (the slice's own tree 265.7 ps) | `make clocks-top`, `make clocks-slice` |
 | skew within a slice, across the block | 60 ps, 120 ps | 19.8 ps, 42.9 ps at SS | `make clocks-top` |
 | SLVT share | 28% of cells | 13.4% of the whole block; the top's own cells 24.0%, each slice 12.0% | `make vt-share` |
-| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.52%; top 1.20% (VDD) on the previous layout, passed on the new one (figure not read out) | sign-off `ir` |
-| power on the workload | no limit | slice 61.9 mW; block 303.3 mW at TT on the previous layout, passed on the new one (figure not read out) | sign-off `power` |
+| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.52%; top 1.20% (VDD), 1.14% (VSS) | sign-off `ir` |
+| power on the workload | no limit | slice 61.9 mW; block 303.7 mW at TT | sign-off `power` |
 | RTL line and branch coverage | 90% | slice 100% and 100%; top 100% and 99.2% (the reset synchronizers' `test_mode` bypass is not taken by the functional bench) | sign-off `coverage` |
 | mutants caught | 85% and 70% | slice 96.7% and 95%, top 93.3% and 95% | sign-off `mutants` |
 | equivalence, routed netlists | proved | slice and top EQUIVALENT (scan_en and test_mode at 0) | `make equivalence-slice equivalence-top`; sign-off `equiv`, `rtl` |
@@ -77,8 +73,6 @@ whole sign-off runs of the slice and of the top; a global route with no gcell ed
 ahead of detailed routing.
 
 Open:
-- The top's second whole sign-off run on the layout of 88d716f had not ended (`routing` still running) when this
-  was written; a whole run with a PASS verdict on this layout is still to be recorded.
 - Five mutants survive (runs/bench_mutants_01.rst), each judged from the RTL to change no output that the bench
   can reach, without a proof.
 - Review finding E1 (doc/design_review.rst): the SRAM wrappers' write data follow the read data, which puts a
