@@ -17,11 +17,13 @@ all: slice top
 # Every stage has a stamp that holds its settings and the hash of each of its
 # inputs. The stamp is rewritten only when that content changes, so a stage
 # reruns when an input's content changes, not when a date moves.
+# Makes that run side by side may judge the same stamp, so each writes its own
+# draft, named by its shell's process id.
 define stamp
-	@mkdir -p $(@D)
-	@printf '%s\n' '$(strip $(2))' > $@.new
-	@sha256sum $(filter-out FORCE,$(1)) >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@mkdir -p $(@D); draft=$@.$$$$.new; \
+	printf '%s\n' '$(strip $(2))' > $$draft; \
+	sha256sum $(filter-out FORCE,$(1)) >> $$draft; \
+	if cmp -s $$draft $@; then rm -f $$draft; else mv -f $$draft $@; echo "$(@F): inputs changed"; fi
 endef
 
 FORCE:
@@ -72,8 +74,10 @@ top_PLACE_DENSITY := 0.60
 # capacity (the placer's default is 1.0). At 1.0 the bottom rows of the spine,
 # where the copies and liveness wires meet the slices' pins and the crossbar,
 # left the global route 1 to 2 tracks over on some 50 gcell edges beside the
-# M5 straps (runs/top_route_04.rst).
-top_ROUTE_TARGET := 0.8
+# M5 straps (runs/top_route_04.rst). At 0.8 the slice views of the write-data
+# change left 15 edges one track over there, at the spine's west end and at
+# x = 720 um (runs/top_route_05.rst).
+top_ROUTE_TARGET := 0.7
 top_CLOCK_LAYERS := M5-M7
 top_CLOCK_RC     := M7
 top_CLOCK_NDR    := full
@@ -305,29 +309,42 @@ vt-share:
 	python3 scripts/check_vt_share.py --slice $(slice_LAYOUT) --top $(top_LAYOUT)
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the own checks.
-# Each step runs on whatever the one before it gave; the last line counts the
-# steps that failed.
+# Every level to GDS, then two lanes side by side: the sign-off command on the
+# slice and then on the top (whose levels check reads the slice's run), and the
+# own checks one after another. Each step runs on whatever the flow gave; the
+# last line counts the steps that failed.
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_STEPS := signoff-bier_slice signoff-bier_frr scan-slice scan-top reset-x-top reset-x-slice vt-share \
-                 flat-timing clocks-slice clocks-top equivalence-slice equivalence-top
+SIGNOFF_JOBS  ?= 10
+SIGNOFF_ARGS  ?=
+SIGNOFF_LANES := "signoff-bier_slice signoff-bier_frr" \
+                 "scan-slice scan-top reset-x-top reset-x-slice vt-share flat-timing clocks-slice clocks-top \
+                  equivalence-slice equivalence-top"
 
 .PHONY: signoff signoff-bier_slice signoff-bier_frr
 signoff: gds-slice gds-top
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/$$step.log 2>&1; then echo "pass  $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$step, see $(BUILD)/$$step.log"; tail -n 3 $(BUILD)/$$step.log | sed 's/^/      /'; fi; \
+	@rm -f $(BUILD)/signoff-failed; origin=$$(date +%s); \
+	for lane in $(SIGNOFF_LANES); do \
+	  for step in $$lane; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/$$step.log 2>&1; then \
+	      echo "pass  $$step (from $$((start - origin)) s, $$(( $$(date +%s) - start )) s)"; \
+	    else \
+	      echo "$$step" >> $(BUILD)/signoff-failed; \
+	      echo "FAIL  $$step (from $$((start - origin)) s, $$(( $$(date +%s) - start )) s), see $(BUILD)/$$step.log"; \
+	      tail -n 3 $(BUILD)/$$step.log | sed 's/^/      /'; \
+	    fi; \
+	  done & \
 	done; \
+	wait; \
+	failed=$$(cat $(BUILD)/signoff-failed 2>/dev/null | wc -l); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
 signoff-bier_slice: gds-slice
-	signoff run signoff/bier_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_slice
+	signoff run signoff/bier_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/bier_slice
 
 signoff-bier_frr: gds-top
-	signoff run signoff/bier_frr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bier_frr
+	signoff run signoff/bier_frr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/bier_frr
 
 # PICTURES FOR THE DOCUMENTS
 # The routed and placed top and the placed slice, scaled down by ImageMagick for the README.

@@ -238,11 +238,11 @@ slice of a wide port, for example ``copy_id[j*5 +: 5]``.
    * - ``tw_nbr``
      - in
      - 5
-     - new neighbor
+     - new neighbor, held in the cycle after the pulse
    * - ``tw_tun``
      - in
      - 4
-     - new tunnel
+     - new tunnel, held in the cycle after the pulse
    * - ``stat_flags``
      - out
      - 4

@@ -71,7 +71,9 @@ proc trim_hold_buffers {setup_margin hold_keep {max_removals 2000}} {
       if {!$done} {
         lappend settled $endpoint
       }
-      if {$removed >= $max_removals} {
+      # A removal deletes pins that other paths of this list may pass, so the
+      # paths are found again after each one.
+      if {$done || $removed >= $max_removals} {
         break
       }
     }

@@ -47,49 +47,45 @@ set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 set tap_area [expr {$tap_width * $row_height}]
 
 # OUTLINE
-# The neighbor planes stand in a column of five on the west edge and the
-# tunnel planes in a column of four on the east edge, both from the south
-# edge. Macro origins step by 2.16 um, a whole number of rows (0.27) and of
-# M4 tracks (0.048), so the SRAM pins stay on track. A band above the west
-# column holds the logic at the north pins. The width follows from the area.
+# The outline was fixed at RTL freeze (56% utilization of the frozen RTL with
+# the SRAMs counted) and no longer follows the cell area. The neighbor planes
+# stand in a column of five on the west edge and the tunnel planes in a
+# column of four on the east edge, both from the south edge. Macro origins
+# step by 2.16 um, a whole number of rows (0.27) and of M4 tracks (0.048), so
+# the SRAM pins stay on track. A band above the west column holds the logic
+# at the north pins.
+set width 171.342
+set height 280.800
 set halo 2.0
 set macro_step 2.16
 set macro_pitch [expr {ceil(($sram_height + $halo) / $macro_step) * $macro_step}]
-set north_band 35.28
-set height [expr {4 * $macro_pitch + $sram_height + $north_band}]
-set height [expr {round($height / $macro_step) * $macro_step}]
-set rows [expr {round($height / $row_height)}]
-
-# Taps: each row piece has an end cap at each end and a tap every 50 um,
-# the rows alternating by 25 um. Rows beside an SRAM column are shorter by
-# the macro and its halo.
-set target_utilization 0.56
 set west_top [expr {4 * $macro_pitch + $sram_height + $halo}]
-set east_top [expr {3 * $macro_pitch + $sram_height + $halo}]
-set width [expr {($cell_area + $sram_area) / $target_utilization / $height}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set taps 0.0
-  for {set row 0} {$row < $rows} {incr row} {
-    set y [expr {$row * $row_height}]
-    set length $width
-    if {$y < $west_top} {
-      set length [expr {$length - $sram_width - $halo}]
-    }
-    if {$y < $east_top} {
-      set length [expr {$length - $sram_width - $halo}]
-    }
-    set taps [expr {$taps + 2 + $length / 50.0}]
-  }
-  set core_area [expr {($cell_area + $taps * $tap_area + $sram_area) / $target_utilization}]
-  set width [expr {$core_area / $height}]
+if {$west_top > $height - 30.0 || 2 * ($sram_width + $halo) > $width - 40.0} {
+  error "the SRAM columns do not fit the frozen outline of $width x $height um"
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
-set width [expr {round($width * 1000) / 1000.0}]
-set height [expr {round($height * 1000) / 1000.0}]
+
+# Taps: each row piece has an end cap at each end and a tap every 50 um, the
+# rows alternating by 25 um. Rows beside an SRAM column are shorter by the
+# macro and its halo.
+set east_top [expr {3 * $macro_pitch + $sram_height + $halo}]
+set rows [expr {round($height / $row_height)}]
+set taps 0.0
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$row * $row_height}]
+  set length $width
+  if {$y < $west_top} {
+    set length [expr {$length - $sram_width - $halo}]
+  }
+  if {$y < $east_top} {
+    set length [expr {$length - $sram_width - $halo}]
+  }
+  set taps [expr {$taps + 2 + $length / 50.0}]
+}
 
 puts [format "cells %.1f um2, SRAMs %.1f um2, taps about %.0f (%.1f um2)" \
   $cell_area $sram_area $taps [expr {$taps * $tap_area}]]
-puts [format "slice outline %.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
+puts [format "slice outline %.3f x %.3f um, %.1f um2, utilization %.1f%%" $width $height [expr {$width * $height}] \
+  [expr {100 * ($cell_area + $sram_area + $taps * $tap_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

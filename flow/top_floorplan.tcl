@@ -80,16 +80,21 @@ set spine_height [expr {max(70.0, $spine_wires / (0.6 * $tracks_per_micron))}]
 puts [format "spine: %d wires, %.1f um" $spine_wires $spine_height]
 
 # OUTLINE
-# Four slices in R0 side by side along the south edge, the spine along the
-# north edge, the east column below the spine's east end. The die is 2:1.
-# Width that the 2:1 ratio leaves beyond the slices and a 50 um east column
-# widens the channels up to 12 um, then the east column.
+# The die was fixed at RTL freeze at 2:1 (four slices with their channels, a
+# spine for the east-west wires and an east column) and no longer follows the
+# slice's size. Four slices in R0 side by side along the south edge, the spine
+# along the north edge, the east column below the spine's east end. The width
+# left beyond the slices widens the channels up to 12 um, then the east column.
+set width 794.880
+set height 397.440
 set east_min 50.0
 set channel_min 2.16
-set height [expr {max($slice_height + $spine_height, (4 * $slice_width + 4 * $channel_min + $east_min) / 2)}]
-set height [expr {ceil($height / 2.16) * 2.16}]
-set width [expr {2 * $height}]
+if {$slice_height + $spine_height > $height || 4 * ($slice_width + $channel_min) + $east_min > $width} {
+  error [format "a slice of %.3f x %.3f um and a spine of %.1f um do not fit the frozen die of %.3f x %.3f um" \
+    $slice_width $slice_height $spine_height $width $height]
+}
 set channel [expr {min(12.0, ($width - 4 * $slice_width - $east_min) / 4)}]
+
 # Slices step by a whole number of 0.144 um, a common multiple of the M3 and
 # M5 track pitches, so that the pins on their north edges stay on the top's
 # tracks.

@@ -21,7 +21,8 @@ module bier_sram_64x256 #(
   logic [255:0] wdata;
 
   assign write_select = 256'(1) << write_position;
-  assign wdata = rdata & ~write_select | {256{write_value}} & write_select;
+  // Write data is held at 0 outside writes, so that read data does not toggle the write-data pins.
+  assign wdata = {256{we}} & (rdata & ~write_select | {256{write_value}} & write_select);
 
   fakeram7_64x256 u_ram (
     .clk     (clk),
