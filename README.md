@@ -106,10 +106,16 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the layout flow at full size through
 detailed routing and GDS at both levels, `signoff run --early` on each placed DEF, the floorplan check, the check
 of routed slack, global-route overflow and router violations against `signoff/pending`, the equivalence proof of each level's newest
-netlist, and the pytest checks, and ends with a `N passed, N failed` line. Each step prints its time and has
-a time limit, and all of them together must end within 160 minutes (`flow/ci.mk`); on a fresh clone here the
-whole run of commit b50ac8a took 39 minutes (13 passed, 0 failed, with `CI_JOBS=4` beside a sign-off run) and
-rebuilt both levels to DEF files byte-identical to those of the signed-off build.
+netlist, and the pytest checks, and ends with a `N passed, N failed` line. The steps run in two lanes that start
+together, each on a fixed number of cores (`flow/ci.mk`). The top's bench, mutants and coverage have 7 cores to
+themselves. The other lane has 8 and runs the rest in order, each level's checks after its flow and the top's flow
+after the slice's, with the layout at the 8 threads of the signed-off build. Each step prints its lane, start and
+time in seconds, keeps its log in `build/ci/` and has a time limit, and all of them together must end within
+160 minutes. On a fresh clone here the whole run of commit b50ac8a, with the steps one after another, took
+39 minutes (13 passed, 0 failed, with `CI_JOBS=4` beside a sign-off run) and rebuilt both levels to DEF files
+byte-identical to those of the signed-off build. No whole run in lanes has been made yet.
+`tests/test_ci_schedule.py` runs the lanes on stand-in steps, among them one that fails and one that outlasts
+its limit.
 
 `make slice` and `make top` build each level to GDS under `build/` (one stage a database, redone when the content
 of its inputs changes). `make signoff` builds both levels, runs the sign-off command on each and then the own
