@@ -1,0 +1,33 @@
+module tiny (clk, scan_en, a, b, scan_in, y, scan_out);
+  input clk;
+  input scan_en;
+  input a;
+  input b;
+  input scan_in;
+  output y;
+  output scan_out;
+
+  BUFx16f_ASAP7_75t_SL clkbuf_0_clk (.A(clk), .Y(clknet_0_clk));
+  BUFx8_ASAP7_75t_SL clkbuf_leaf_0_clk (.A(clknet_0_clk), .Y(clknet_leaf_0_clk));
+  BUFx8_ASAP7_75t_SL clkbuf_leaf_1_clk (.A(clknet_0_clk), .Y(clknet_leaf_1_clk));
+  BUFx4_ASAP7_75t_L input1 (.A(a), .Y(net1));
+  INVx1_ASAP7_75t_L _1_ (.A(net1), .Y(n_a));
+  SDFHx1_ASAP7_75t_L r1 (.CLK(clknet_leaf_0_clk), .D(n_a), .SE(net5), .SI(scan_in), .QN(q1));
+  BUFx2_ASAP7_75t_L rebuffer3 (.A(q1), .Y(net3));
+  NAND2x2_ASAP7_75t_L _2_ (.A(net3), .B(b), .Y(n2));
+  BUFx2_ASAP7_75t_L hold10 (.A(q1), .Y(net10));
+  BUFx2_ASAP7_75t_L hold11 (.A(net10), .Y(net11));
+  SDFHx1_ASAP7_75t_L r2 (.CLK(clknet_leaf_1_clk), .D(n2), .SE(net5), .SI(net11), .QN(q2));
+  BUFx3_ASAP7_75t_L load_slew5 (.A(scan_en), .Y(net5));
+  BUFx4_ASAP7_75t_L rebuffer9 (.A(q2), .Y(net9));
+  AO21x1_ASAP7_75t_L remap8 (.A1(net9), .A2(b), .B(net3), .Y(n3));
+  BUFx8_ASAP7_75t_L output2 (.A(n3), .Y(y));
+  BUFx4_ASAP7_75t_L scan_out_0_buffer (.A(net9), .Y(scan_out_port));
+  TIEHIx1_ASAP7_75t_L _6_ (.H(tie_a));
+  TIEHIx1_ASAP7_75t_L _6__4 (.H(tie_b));
+  fakeram7_256x34 u_ram (.clk(clknet_leaf_1_clk), .ce_in(tie_a), .we_in(tie_b), .rd_out(ram_q));
+  TAPCELL_ASAP7_75t_L TAP_0 ();
+  FILLER_ASAP7_75t_L FILLER_0_0 ();
+  FILLER_ASAP7_75t_L FILLER_0_1 ();
+  assign scan_out = scan_out_port;
+endmodule
