@@ -105,10 +105,12 @@ from the packet count, reads whenever the queue holds a descriptor). Runs are na
        clock edge, two engines fetching half a row a cycle with 128 bits changing between rows draw about
        4.3 mW a macro, over the 3.5 mW that the drop analysis assumes.
      - medium
-     - Not made, since the RTL is frozen: the write data is to be held at 0 outside writes (the merge ANDed
-       with the write enable), and the workload is to bind several full rows so that its activity shows the
-       reads. The slice's IR drop passes at 0.33% with the present workload.
-     - open; slice sign-off ``power`` and ``ir`` on the workload
+     - Fixed by the one RTL change after the freeze: the merge is ANDed with the write enable, so the write
+       data is 0 outside writes. Function, ports and outline are unchanged. The workload binds three full
+       rows and reads them on all four slices, so that its activity shows full-row writes and reads.
+     - write-data check of the testbench's SRAM model in every run, which fails on the old wrapper
+       (``tests/test_sram_checks.py``); slice sign-off ``power_mw`` on the ``workload`` run, still to be
+       taken on a layout of the fixed RTL
    * - E2
      - ``copy_req`` no longer leaves a flop: it compares the packet-count register and the engine's finish
        register, while the documents still called it a flop.

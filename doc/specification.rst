@@ -149,6 +149,22 @@ Table writes
     loaded into an engine are copies and are not disturbed. Writing one plane at a time instead would pass
     through neighbors and tunnels that were never configured, tunnel 0 among them.
 
+Plane wrappers
+    Each plane sits in a wrapper (``bier_sram_64x256``) beside the macro's pins. It forms the write data from
+    the row on the plane's outputs with the written position replaced, and a neighbor plane's wrapper also
+    reads the ID bit at the head's lowest position. The write data is ANDed with the write enable, so it is 0
+    at every edge without a write and reads do not toggle the write-data pins. This AND is the one change
+    made after the RTL freeze (see RTL freeze), and it leaves the function, the ports and the outline as they
+    were.
+
+Plane enables
+    The nine planes share one chip enable, one write enable and one address. The chip enable is high before
+    an edge when the slice is out of reset and either its FIFO holds a descriptor (a zero BitString
+    included) or a table write reads or writes the planes at that edge. It is low at every other edge,
+    whatever the engines hold, since a loaded packet keeps its own copy of the row. The write enable is high
+    only at the write edge of a table write. A unit with no descriptor in any FIFO and no table write under
+    way therefore enables no plane.
+
 Liveness and status
     Each engine registers ``live_up`` from the liveness register of the top (stage 2), and reads its own copy.
     The copy sits behind the engine's clock gate; the gate opens in the cycle in which a packet is loaded, one
@@ -261,6 +277,10 @@ streams carry at most four copies per cycle, and each engine waits for its grant
 to back with packets of four neighbors each, all up. Over a window in the steady state the copies of that
 slice on the pins are counted and divided by the window length in cycles and by ``ENGINES``. The goal is 1.0.
 The same run then loads all four slices and reports ``copies_per_cycle``, and its activity is used for power.
+Before its traffic the run binds all 256 positions of three rows of one sub-domain to 16 neighbors and to
+tunnels 1 to 15 at random, and its packets pick among these rows, so that every plane writes and reads full
+rows of mixed IDs. The table writes take most of the run, and the run prints the span of its traffic as
+``FIGURE traffic_from_ns`` and ``FIGURE traffic_to_ns``.
 
 Grants still in flight when an engine runs out of work are lost, and a granted cycle that ends in a backup
 move or a drop leaves its slot empty. Both cost throughput under load but not correctness, and the model
@@ -488,6 +508,18 @@ which adds no cell. At that RTL a slice's cells take 12,806 um2 after the scan s
 (48,113 um2). Four slices at a step of 183.312 um (channels of 11.97 um) and an east column of 61.6 um give a die
 of 794.880 x 397.440 um, 2:1, with a spine of 116.6 um. Changes to the function after the freeze are ECOs on the
 routed database, with their RTL as a patch.
+
+One late RTL change was made after the freeze, for the power of the SRAM pins (review finding E1). The plane
+wrappers formed their write data from the read data, so every bit that changed on a plane's outputs also
+changed on its write-data pins while the write enable was low. The review estimated that this takes a busy
+macro over the power that the drop analysis assumes (see Power). The write data is now held at 0 outside
+writes (see Plane wrappers). The data at a write edge is the same as before, so the change leaves the
+function, the ports and the outline unchanged.
+
+The outlines above are the goals of both levels (``die_area_um2`` at most 48,113 and 315,918 um2), and the
+floorplan scripts take them as fixed instead of deriving them from the cell area. With the late change a
+slice's cells take 13,015 um2 after the scan swap, so the slice's utilization is 56.4% (cells, SRAMs and taps
+over the outline, as the floorplan stage prints it).
 
 The spine height comes from its wires, not its cells. Over the slices the top has only M7, which runs
 north-south, because the slices take M1 to M6 and M8 and M9 carry power. All east-west top wires must therefore

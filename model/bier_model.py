@@ -118,7 +118,7 @@ class Reset:
 
 @dataclasses.dataclass
 class Window:
-    figure: int                  # 0 engine_copy_rate, 1 copies_per_cycle
+    figure: int                  # 0 engine_copy_rate, 1 copies_per_cycle, 2 idle, 3 traffic
     first: int
     last: int
     divisor: int
@@ -644,6 +644,11 @@ class ResetSync:
         return before
 
 
+FIGURE_WINDOWS = (0, 1)
+IDLE_WINDOW = 2
+TRAFFIC_WINDOW = 3
+
+
 # REPLICATION UNIT (bier_frr)
 class Unit:
     def __init__(self, engines=ENGINES):
@@ -667,6 +672,17 @@ class Unit:
     @property
     def all_engines(self):
         return [engine for slice_unit in self.slices for engine in slice_unit.engines]
+
+    def idle(self):
+        """No descriptor in a skid buffer, slice queue or engine, and no slice table write under way."""
+        if any(skid.entries for skid in self.skids):
+            return False
+        for slice_unit in self.slices:
+            if slice_unit.fifo or slice_unit.tw_pulse is not None or slice_unit.tw_read is not None:
+                return False
+            if any(engine.packets for engine in slice_unit.engines):
+                return False
+        return all(entry is None for entry in self.registers.tw + self.registers.tw_spine)
 
     def clk_edge(self, edge, rst_low, rst_level, offers, live_pins):
         """One rising edge of clk; returns the pin handshakes of the four slices."""
@@ -799,6 +815,7 @@ class Outcome:
     decisions: list
     lives: dict
     figures: dict
+    idle: list                   # (first, last) clk edges before which the unit is idle
 
 
 def run(stimulus, engines=ENGINES):
@@ -821,6 +838,7 @@ def run(stimulus, engines=ENGINES):
     master.falling(-1, 0, 0, 0)
 
     copies, hidden, accepts, packets = [], [], [], []
+    idle = []
     live_history = {}
     packet_count = 0
     edge, pclk_edge = 1, 0
@@ -846,6 +864,12 @@ def run(stimulus, engines=ENGINES):
                 live_pins = lives[live_index].value
                 live_index += 1
             live_history[edge] = live_pins
+
+            if unit.idle():
+                if idle and idle[-1][1] == edge - 1:
+                    idle[-1][1] = edge
+                else:
+                    idle.append([edge, edge])
 
             rst_level = rst_pin.level(clk_at)
             handshakes = unit.clk_edge(edge, rst_pin.low_between(clk_time(edge - 1), clk_at), rst_level,
@@ -887,14 +911,15 @@ def run(stimulus, engines=ENGINES):
             raise ModelError(f"packet {packet.ident} of slice {packet.slice} not finished at END")
 
     figures = {}
-    for figure in sorted({window.figure for window in stimulus.windows}):
+    for figure in sorted({window.figure for window in stimulus.windows} & set(FIGURE_WINDOWS)):
         count = cycles = 0
         for window in stimulus.windows:
             if window.figure == figure:
                 count += sum(1 for copy in copies if window.first <= copy.when <= window.last)
                 cycles += (window.last - window.first + 1) * window.divisor
         figures[figure] = count / cycles
-    return Outcome(copies, hidden, accepts, packets, unit.decisions, live_history, figures)
+    return Outcome(copies, hidden, accepts, packets, unit.decisions, live_history, figures,
+                   [tuple(interval) for interval in idle])
 
 
 def _lost_to_reset(packet, stimulus):

@@ -24,6 +24,10 @@ INITIAL_APB_RELEASE = 452003
 FIRST_APB_EDGE = 10
 APB_CYCLES = 6                           # pclk cycles of one access when nothing disturbs it
 
+# IDLE WINDOWS
+IDLE_WINDOWS = 24                        # per run, spread over the run
+RESET_SETTLE = 8                         # clk edges after a core release before an idle window may start
+
 
 class Chance:
     """Random numbers built on getrandbits alone, so the files do not change with the Python version."""
@@ -239,6 +243,7 @@ class Case:
         for window in stimulus.windows:
             if window.last > stimulus.end:
                 raise ValueError(f"{self.name}: window past END")
+        stimulus.windows.extend(self.idle_windows(outcome))
         self.outcome = outcome
         for check in self.checks:
             if not check(outcome):
@@ -246,6 +251,25 @@ class Case:
         lines = model.vector_lines(stimulus, outcome)
         self.text = "\n".join(lines + [MARKER]) + "\n"
         return self.text
+
+    def idle_windows(self, outcome):
+        """Spans in which the model shows the unit idle, away from the core resets, where no plane may be enabled."""
+        blocked = [(first_clk_edge_after(reset.assert_time), first_clk_edge_after(reset.release_time) + RESET_SETTLE)
+                   for reset in self.stimulus.resets if reset.pin == RST_N]
+        spans = []
+        for first, last in outcome.idle:
+            last = min(last, self.stimulus.end)
+            for low, high in sorted(blocked):
+                if low <= first <= high:
+                    first = high + 1
+                elif first < low <= last:
+                    spans.append((first, low - 1))
+                    first = high + 1
+            if first <= last:
+                spans.append((first, last))
+        if len(spans) > IDLE_WINDOWS:
+            spans = [spans[index * (len(spans) - 1) // (IDLE_WINDOWS - 1)] for index in range(IDLE_WINDOWS)]
+        return [Window(model.IDLE_WINDOW, first, last, 1) for first, last in spans]
 
     def summary(self):
         outcome = self.outcome
@@ -260,6 +284,8 @@ class Case:
         names = {0: "engine_copy_rate", 1: "copies_per_cycle"}
         for figure, value in outcome.figures.items():
             text += f"  {names[figure]} {value:.6f}"
+        idle = [window for window in stimulus.windows if window.figure == model.IDLE_WINDOW]
+        text += f"  idle windows {len(idle)} ({sum(window.last - window.first + 1 for window in idle)} edges)"
         return text
 
 
@@ -653,25 +679,34 @@ def moved_in_every_bank(outcome):
 
 
 # SUSTAINED WORKLOAD
+WORKLOAD_ROWS = 3
+WORKLOAD_NEIGHBORS = range(4, 20)
+
+
 def workload():
     case = Case("workload", 21)
     chance = case.chance
-    row = 3 * 8 + 0
-    positions = sorted(chance.subset(range(256), 32))
-    for index, bit in enumerate(positions):
-        case.bind(row, bit, 4 + index % 8, 0)
-    case.write_egress()
+
+    # Whole rows of one sub-domain with mixed IDs, so that every plane writes and reads full rows and its
+    # outputs change between rows as in service. The rows share one set of adjacency entries.
+    rows = [3 * 8 + index for index in range(WORKLOAD_ROWS)]
+    for row in rows:
+        for bit in range(model.BITS):
+            case.bind(row, bit, chance.pick(WORKLOAD_NEIGHBORS), chance.between(1, 15))
+    for neighbor in WORKLOAD_NEIGHBORS:
+        case.write_adjacency(3, neighbor, case.adjacency_value())
     start = case.apb_idle_edge()
-    neighbors = case.neighbors_of(row)
+    traffic = start
 
     def packet(slice_index, when):
-        chosen = chance.subset(neighbors, 4)
+        row = chance.pick(rows)
+        chosen = chance.subset(case.neighbors_of(row), 4)
         case.desc(slice_index, when, row, case.bits_of_neighbors(row, chosen, every=chance.percent(50)))
 
     # one slice fed back to back
-    for _ in range(100):
+    for _ in range(200):
         packet(0, start)
-    single = model.run(_prefix(case.stimulus, start + 400))
+    single = model.run(_prefix(case.stimulus, start + 800))
     single_copies = sorted(copy.when for copy in single.copies)
     first, last = single_copies[0] + 8, single_copies[-1] - 8
     case.stimulus.windows.append(Window(0, first, last, model.ENGINES))
@@ -679,11 +714,21 @@ def workload():
     # all four slices loaded
     start = single_copies[-1] + 20
     for slice_index in range(4):
-        for _ in range(50):
+        for _ in range(100):
             packet(slice_index, start)
-    loaded = model.run(_prefix(case.stimulus, start + 400))
+    loaded = model.run(_prefix(case.stimulus, start + 800))
     loaded_copies = sorted(copy.when for copy in loaded.copies if copy.when > start)
     case.stimulus.windows.append(Window(1, loaded_copies[0] + 8, loaded_copies[-1] - 16, 1))
+    case.stimulus.windows.append(Window(model.TRAFFIC_WINDOW, traffic, loaded_copies[-1], 1))
+
+    def rows_read(outcome):
+        """every workload row must be bound in full and fetched on every slice"""
+        fetched = {(model.header_row(packet.header), packet.slice) for packet in outcome.packets
+                   if packet.fetched >= 0}
+        return all(len(case.bindings[row]) == model.BITS and
+                   all((row, index) in fetched for index in range(model.SLICES)) for row in rows)
+
+    case.checks.append(rows_read)
     return case
 
 

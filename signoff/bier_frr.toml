@@ -15,6 +15,13 @@ sdc = ["constraints/bier_frr.sdc"]
 name = "shift"
 sdc = ["constraints/bier_frr.sdc"]
 
+# POWER
+# The workload binds three full rows before its traffic, and its table writes take most of the run. Power, and
+# the drop analysis with it, is taken over the traffic alone, whose span the run prints.
+[power]
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x34"

@@ -28,6 +28,13 @@ load_ff = 10.0
 name = ["live_up*"]
 input_pct = [0, 50]
 
+# POWER
+# The workload binds three full rows before its traffic, and its table writes take most of the run. Power, and
+# the drop analysis with it, is taken over the traffic alone, whose span the run prints.
+[power]
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

@@ -16,8 +16,14 @@ module bier_frr_tb;
   localparam int MAX_RECORDS = 1 << 18;
   localparam int KEYS = 1 << 15;
   localparam int MAX_WINDOWS = 16;
+  localparam int MAX_IDLE = 64;
   localparam int SLICES = 4;
   localparam int STREAMS = 4;
+
+  // WINDOW KINDS
+  // Kinds 0 and 1 are the figures engine_copy_rate and copies_per_cycle.
+  localparam int WINDOW_IDLE = 2;
+  localparam int WINDOW_TRAFFIC = 3;
 
   // TIMES IN UNITS OF 100 FS
   localparam longint PCLK_PERIOD = 100000;
@@ -170,11 +176,18 @@ module bier_frr_tb;
   longint window_last [MAX_WINDOWS];
   longint window_divisor [MAX_WINDOWS];
   longint window_copies [MAX_WINDOWS];
+  int     idle_windows = 0;
+  int     idle_next = 0;
+  longint idle_first [MAX_IDLE];
+  longint idle_last [MAX_IDLE];
+  longint traffic_first = -1;
+  longint traffic_last = -1;
 
   // LOADING
   task automatic load();
     string test_name;
     string seed_text;
+    string cases = "tests/cases";  // folder of the vector files; +cases=DIR for another copy's
     real   period_ns;
     logic [7:0] kind;
     int    index;
@@ -184,10 +197,11 @@ module bier_frr_tb;
       fail("no +test=NAME given");
       return;
     end
+    void'($value$plusargs("cases=%s", cases));
     if ($value$plusargs("seed=%s", seed_text)) begin
-      file_name = {"tests/cases/", test_name, "_", seed_text, ".hex"};
+      file_name = {cases, "/", test_name, "_", seed_text, ".hex"};
     end else begin
-      file_name = {"tests/cases/", test_name, ".hex"};
+      file_name = {cases, "/", test_name, ".hex"};
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       period = longint'(period_ns * 10000.0);
@@ -213,8 +227,10 @@ module bier_frr_tb;
         if (index >= 4) fail("index out of range", line);
       end else if (kind == TYPE_LIVE) begin
         if (index != 0) fail("index out of range", line);
-      end else if (kind == TYPE_APB || kind == TYPE_RESET || kind == TYPE_WINDOW) begin
+      end else if (kind == TYPE_APB || kind == TYPE_RESET) begin
         if (index >= 2) fail("index out of range", line);
+      end else if (kind == TYPE_WINDOW) begin
+        if (index > WINDOW_TRAFFIC) fail("index out of range", line);
       end else begin
         fail($sformatf("unknown record type %h", kind), line);
       end
@@ -272,6 +288,34 @@ module bier_frr_tb;
     // windows
     for (int line = 0; line < end_line; line++) begin
       if (type_of(line) == TYPE_WINDOW) begin
+        if (when_of(line) > longint'(records[line][31:0]) || longint'(records[line][31:0]) > end_edge) begin
+          fail("WINDOW record with an empty range or a range past END", line);
+          return;
+        end
+      end
+      if (type_of(line) == TYPE_WINDOW && index_of(line) == WINDOW_IDLE) begin
+        // Idle windows come in time order, apart, and after the first rst_n release, so that no
+        // plane is judged before the reset has acted.
+        if (idle_windows == MAX_IDLE) begin
+          fail("too many idle WINDOW records", line);
+          return;
+        end
+        idle_first[idle_windows] = when_of(line);
+        idle_last[idle_windows] = longint'(records[line][31:0]);
+        if (idle_first[idle_windows] * period <= longint'(records[first_record(TYPE_RESET, 0)][63:0]) ||
+            (idle_windows > 0 && idle_first[idle_windows] <= idle_last[idle_windows - 1])) begin
+          fail("idle WINDOW record before the first rst_n release or out of order", line);
+          return;
+        end
+        idle_windows++;
+      end else if (type_of(line) == TYPE_WINDOW && index_of(line) == WINDOW_TRAFFIC) begin
+        if (traffic_first >= 0) begin
+          fail("more than one traffic WINDOW record", line);
+          return;
+        end
+        traffic_first = when_of(line);
+        traffic_last = longint'(records[line][31:0]);
+      end else if (type_of(line) == TYPE_WINDOW) begin
         if (windows == MAX_WINDOWS) begin
           fail("too many WINDOW records", line);
           return;
@@ -281,9 +325,8 @@ module bier_frr_tb;
         window_last[windows] = longint'(records[line][31:0]);
         window_divisor[windows] = longint'(records[line][39:32]);
         window_copies[windows] = 0;
-        if (window_divisor[windows] == 0 || window_last[windows] < window_first[windows] ||
-            window_last[windows] > end_edge) begin
-          fail("WINDOW record with an empty range, a zero divisor or a range past END", line);
+        if (window_divisor[windows] == 0) begin
+          fail("WINDOW record with a zero divisor", line);
           return;
         end
         windows++;
@@ -352,6 +395,11 @@ module bier_frr_tb;
       handshake[slice] = (desc_valid[slice] === 1'b1) && (desc_ready[slice] === 1'b1);
     end
     live_seen[edge_number[2:0]] = live_up;
+
+    // Every SRAM model reads this flag at the edge and fails a plane enabled while the unit is idle.
+    while (idle_next < idle_windows && idle_last[idle_next] < edge_number) idle_next++;
+    fakeram7_64x256_bench::unit_idle = idle_next < idle_windows && idle_first[idle_next] <= edge_number;
+
     clk = 1'b1;
     clk_edge = edge_number;
   endtask
@@ -618,6 +666,10 @@ module bier_frr_tb;
       if (seen) $display("FIGURE %s %0.6f", names[figure], real'(copies) / real'(cycles));
     end
     if (primary_copies > 0) $display("FIGURE liveness_latency_cycles 6");
+    if (traffic_first >= 0) begin
+      $display("FIGURE traffic_from_ns %0d.%04d", traffic_first * period / 10000, traffic_first * period % 10000);
+      $display("FIGURE traffic_to_ns %0d.%04d", traffic_last * period / 10000, traffic_last * period % 10000);
+    end
     $display("FIGURE cycles %0d", end_edge);
     $display("BENCH PASS");
   endtask

@@ -163,3 +163,33 @@ def test_unwritten_position_is_refused():
 def test_generator_reproduces_files(name):
     committed = (ROOT / "tests" / "cases" / f"{name}.hex").read_bytes()
     assert gen_cases.build(name).text.encode() == committed
+
+
+# IDLE WINDOWS
+@pytest.mark.parametrize("name", TRAFFIC_RUNS + ("workload",))
+def test_idle_windows_hold_no_packet(runs, name):
+    case = runs[name]
+    windows = [window for window in case.stimulus.windows if window.figure == model.IDLE_WINDOW]
+    release = min(reset.release_time for reset in case.stimulus.resets if reset.pin == model.RST_N)
+    assert windows
+    assert windows[0].first > model.first_clk_edge_after(release) + gen_cases.RESET_SETTLE
+    for before, after in zip(windows, windows[1:]):
+        assert before.last < after.first
+    # A packet enters the unit at its acceptance edge and leaves it at the edge of its last decision.
+    for packet in case.outcome.packets:
+        for window in windows:
+            assert window.last <= packet.accepted or window.first > packet.finished, (
+                f"packet {packet.ident} in the idle window {window.first} to {window.last}")
+
+
+def test_idle_windows_leave_out_table_writes():
+    case = gen_cases.Case("idle", 7)
+    case.bind(0, 3, 1, 2)
+    case.finish()
+    windows = [window for window in case.stimulus.windows if window.figure == model.IDLE_WINDOW]
+    busy = [edge for edge in range(1, case.stimulus.end + 1)
+            if not any(window.first <= edge <= window.last for window in windows)]
+    access = model.first_clk_edge_after(model.pclk_time(case.stimulus.apbs[0].complete_edge))
+    # The slice reads the row three edges and writes it four edges after the access, all before it completes.
+    assert any(access - 80 < edge < access and edge + 1 in busy for edge in busy)
+    assert windows[-1].last == case.stimulus.end
