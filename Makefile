@@ -280,6 +280,7 @@ $(SLICE_VIEWS)/bier_slice.lef: $(slice_DIR)/stamps/views
 $(SLICE_VIEWS)/bier_slice_ss.lib $(SLICE_VIEWS)/bier_slice_tt.lib $(SLICE_VIEWS)/bier_slice_ff.lib: $(SLICE_VIEWS)/bier_slice.lef
 
 include flow/ci.mk
+include flow/eco.mk
 
 # OWN CHECKS
 # Scan shift through every chain, the four-state check after reset and the

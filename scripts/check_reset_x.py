@@ -182,11 +182,12 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--netlist", help="gate netlist of the level (default: its RTL)")
     parser.add_argument("--slice", help="gate netlist of the slice, with a top netlist")
+    parser.add_argument("--design", help="design description in place of the level's own, such as a patched copy's")
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
 
     level = LEVELS[args.level]
-    design = json.loads((ROOT / level["design"]).read_text())
+    design = json.loads((ROOT / (args.design or level["design"])).read_text())
     out = Path(args.out or ROOT / "build" / "checks" / f"reset_x_{args.level}").resolve()
     out.mkdir(parents=True, exist_ok=True)
 
@@ -205,7 +206,10 @@ def main():
             module = design["top"]
             files = [str(ROOT / path) for path in design["files"]]
             constants = package_constants([path for path in files if path.endswith("_pkg.sv")])
-            ports = rtl_ports(ROOT / f"rtl/{module}.sv", module, constants)
+            source = [path for path in files if Path(path).name == f"{module}.sv"]
+            if len(source) != 1:
+                raise ValueError(f"the design lists {len(source)} files named {module}.sv")
+            ports = rtl_ports(Path(source[0]), module, constants)
             files += [str(path) for path in sorted(MODELS.glob("*.sv"))]
             simulate = SIMULATE_RTL
     except (OSError, ValueError, gate_netlist.NetlistError, kit_models.ModelError) as error:
