@@ -652,3 +652,23 @@ the testbench must accept in both forms.
    * - one engine, packets back to back
      - The next packet decides at the edge after the last decision of the one before, if it was fetched at
        least two edges earlier.
+
+ECO revision
+------------
+
+The ECO revision keeps every port, register address and field of the base. It changes two things.
+
+- A primary copy whose ``copy_id`` equals the ingress adjacency of its header ([33:29]) leaves the slice with
+  ``copy_valid`` low in the cycle in which the base would send it. Its bits are cleared from ``R`` as in the
+  base, the grant that it took is spent, and its stream slot at the top's pins stays empty. Every other copy,
+  tunnel copies included, leaves on the same cycle and stream as in the base. At the slice's pins the other
+  fields of a suppressed copy keep their values, so the rule that they are 0 without ``copy_valid`` holds
+  there only for unsuppressed cycles. At the top's pins it holds in every cycle.
+- ``stat_flags[1]`` of each slice is a sticky flag, set at the edge after the slice drives a suppressed copy
+  (the copy register's edge ``t`` + 1) and cleared by ``stat_clear[1]``. It reads as ``SUPPRESS``\ s in
+  ``STATUS`` with the timing of ``DROP``\ s: a read at ``k`` shows the flags as of edge ``k`` - 2.
+
+A ``STATUS_CLEAR`` write with bit 4s+1 set, performed at ``k``, clears the flag at ``k`` + 2. A suppression that
+sets the flag at the same edge (a copy register's edge ``k`` + 1) wins, so the flag stays 1 and a read at
+``k`` + 4 or later returns 1 for that slice. Later suppressions set it again after the clear. A 1 read after
+a clear therefore means a suppressed copy at or after the clear's edge in the slice.

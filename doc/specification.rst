@@ -650,7 +650,8 @@ all BIER encapsulations. A later revision, taken as a functional ECO on the rout
 primary copy back to the neighbor the packet came from. Both revisions ship.
 
 - A primary copy whose neighbor ``N`` equals the ingress adjacency of the header (bits [33:29]) is
-  suppressed, so its stage-3 valid bit stays 0. Its bits are still cleared from ``R``.
+  suppressed, so its valid bit at the slice's pins stays 0 in the cycle in which the base would send it. Its
+  bits are still cleared from ``R``.
 - The step still needs a grant, so its stream slot stays empty and the cycle timing of all other copies is
   unchanged.
 - A suppression sets status bit 1 of the slice, a sticky flag like bit 0, readable in ``STATUS`` and cleared
@@ -658,8 +659,13 @@ primary copy back to the neighbor the packet came from. Both revisions ship.
 - Backup moves and tunnel copies are not affected. Bits bound to an ingress neighbor that is down still move
   to its backup tunnel.
 
-The base revision already carries what the change needs. The ingress adjacency reaches the engine in the copy
-header, so the compare needs no new pipeline flops, and the copy-valid term keeps about 40 ps of slack for it.
+The base revision already carries what the change needs. The ingress adjacency leaves the engine in the copy
+header, so the compare needs no new pipeline flops. It is made in the slice on the outputs of each engine's
+copy register (stage 3): the slice drives ``copy_valid`` low for a primary copy (``copy_kind`` 0) whose
+``copy_id`` equals header bits [33:29]. The engines and their registers are those of the base, so the copy
+register still holds the suppressed copy, and its other fields reach the slice's pins with ``copy_valid``
+low. The top selects copies by ``copy_valid`` alone, so none of them reaches its pins. The compare adds three
+gates before each ``copy_valid`` port buffer of the slice, where the port budget leaves room.
 Status bit 1 and its clear are already wired through the top, so the change needs no new partition pin and
 almost no top cells. The ECO may add or resize at most 150 cells and move at most 400 per partition, and take
 at most 30 cells at the top for the status read. The clock tree stays frozen, and new flops join existing
