@@ -281,6 +281,7 @@ $(SLICE_VIEWS)/bier_slice_ss.lib $(SLICE_VIEWS)/bier_slice_tt.lib $(SLICE_VIEWS)
 
 include flow/ci.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # OWN CHECKS
 # Scan shift through every chain, the four-state check after reset and the
