@@ -7,8 +7,8 @@ cells and the 3,286,748 fillers. The synthesis report's 24,786 counts the blocks
 24,763 equals the synthesized count without the blocks, the 9 buffers and the 2 tie cells. The sign-off placement
 check's 50,146 is every cell with status PLACED other than the fillers (taps and blocks are FIXED), the same set
 as ours. The figures below come from the layout of commit 88d716f, the one that runs/top_route_04.rst built and
-runs/signoff_top_03.rst signed off. The same script will be run on the final clean build, and the figures will
-be updated then.
+runs/signoff_top_03.rst signed off. The last section gives the same breakdown for the layout of the frozen
+outlines and the write-data change (runs/top_route_05.rst), whose top is the one of the clean sign-off build.
 
 Method
 ------
@@ -203,3 +203,46 @@ Not run or not checked
   Only setup repair rebuilds logic, according to the logs of placement and the clock-tree stage.
 - The classes rest on names. A prefix that the script does not know stops it rather than being counted as
   something else. The cell patterns are those of ASAP7.
+
+On the layout of the write-data change
+--------------------------------------
+
+The same command on the top of runs/top_route_05.rst (DEF identical to that of the clean sign-off build) counts
+24,909 synthesized standard cells and 50,476 routed ones: 26,505 added and 938 removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - 88d716f
+     - write-data change
+   * - clock tree
+     - 479
+     - 525
+   * - port buffers
+     - 2,016
+     - 2,114
+   * - scan
+     - 9
+     - 9
+   * - electrical repair
+     - 11,166
+     - 12,469
+   * - setup repair (buffers and rebuilt logic)
+     - 5,317
+     - 5,599
+   * - hold buffers
+     - 7,163
+     - 5,789
+   * - added, total
+     - 26,150
+     - 26,505
+
+Electrical repair grows with the lower routing-demand target of placement (0.7), which spreads the spine's
+bottom rows, and the hold buffers fall by 1,374. Behind input ports there are 2,716 (``live_up`` 1,457,
+``desc_bitstring`` 1,043, ``desc_header`` 213), and 1,282 lie on 673 of the 5,864 scan links between flops on
+different clock leaves; the 3,385 links within one leaf have none. The nets with most added buffers are again
+``clk`` (512) and ``scan_en`` (238), then the inverted resets that gate the copy outputs (19 to 28 each). What a
+recovery could remove is as above: re-stitching the chains after the clock tree, leaf by leaf, would take most of
+the 1,282 scan-path hold buffers.
+
