@@ -311,19 +311,22 @@ vt-share:
 	python3 scripts/check_vt_share.py --slice $(slice_LAYOUT) --top $(top_LAYOUT)
 
 # SIGN-OFF
-# Every level to GDS, then two lanes side by side: the sign-off command on the
-# slice and then on the top (whose levels check reads the slice's run), and the
-# own checks one after another. Each step runs on whatever the flow gave; the
-# last line counts the steps that failed.
+# Every level of both revisions to GDS, then two lanes side by side. One runs
+# the sign-off command on the base slice, the base top and the ECO top, one
+# after another, since a top's run takes most of the machine's memory. The
+# other runs it on the ECO slice, then the own checks of both revisions. A
+# top's levels check reads its slice's run, which ends long before. Each step
+# runs on whatever the flow gave; the last line counts the steps that failed.
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_ARGS  ?=
-SIGNOFF_LANES := "signoff-bier_slice signoff-bier_frr" \
-                 "scan-slice scan-top reset-x-top reset-x-slice vt-share flat-timing clocks-slice clocks-top \
-                  equivalence-slice equivalence-top"
+SIGNOFF_LANES := "signoff-bier_slice signoff-bier_frr signoff-bier_frr_eco" \
+                 "signoff-bier_slice_eco scan-slice scan-top reset-x-top reset-x-slice vt-share flat-timing \
+                  clocks-slice clocks-top equivalence-slice equivalence-top eco-checks eco-equivalence-slice \
+                  eco-equivalence-top"
 
 .PHONY: signoff signoff-bier_slice signoff-bier_frr
-signoff: gds-slice gds-top
+signoff: gds-slice gds-top eco
 	@rm -f $(BUILD)/signoff-failed; origin=$$(date +%s); \
 	for lane in $(SIGNOFF_LANES); do \
 	  for step in $$lane; do \

@@ -109,8 +109,9 @@ from the packet count, reads whenever the queue holds a descriptor). Runs are na
        data is 0 outside writes. Function, ports and outline are unchanged. The workload binds three full
        rows and reads them on all four slices, so that its activity shows full-row writes and reads.
      - write-data check of the testbench's SRAM model in every run, which fails on the old wrapper
-       (``tests/test_sram_checks.py``); slice sign-off ``power_mw`` on the ``workload`` run, still to be
-       taken on a layout of the fixed RTL
+       (``tests/test_sram_checks.py``); slice sign-off ``power`` over the ``workload`` run's traffic: 3.54 to
+       3.59 mW a macro at TT against 3.5 mW, an estimate from the typical-only SRAM view
+       (runs/signoff_build_01.rst)
    * - E2
      - ``copy_req`` no longer leaves a flop: it compares the packet-count register and the engine's finish
        register, while the documents still called it a flop.

@@ -15,7 +15,7 @@ eco_slice_RTL  = $(addprefix $(ECO_SRC)/,$(slice_RTL))
 
 .PHONY: eco eco-src eco-slice eco-top eco-views-slice eco-checks
 
-eco: $(eco_slice_DIR)/6_final.gds $(eco_top_DIR)/6_final.gds
+eco: $(eco_slice_DIR)/6_final.gds $(eco_slice_DIR)/1_synth.v $(eco_top_DIR)/6_final.gds
 
 # SOURCES
 $(ECO_DIR)/stamps/src: FORCE
@@ -171,8 +171,8 @@ eco-clocks-top: $(eco_top_DIR)/6_final.spef $(eco_slice_DIR)/6_final.spef
 
 # SIGN-OFF
 .PHONY: signoff-bier_slice_eco signoff-bier_frr_eco
-signoff-bier_slice_eco: eco-slice
+signoff-bier_slice_eco: eco-slice eco-src
 	signoff run signoff/bier_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/bier_slice_eco
 
-signoff-bier_frr_eco: eco-top
+signoff-bier_frr_eco: eco-top eco-src
 	signoff run signoff/bier_frr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/bier_frr_eco

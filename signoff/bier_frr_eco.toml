@@ -114,11 +114,12 @@ reason = "in the functional mode scan_en holds every scan flop on its functional
 # The top's cells, places and wires are the base's: its status registers already capture status bit 1 of every
 # slice, so the ECO adds no cell here and only the slices' views change.
 [frozen]
-start = "build/bier_frr/6_final.odb"
+start = "build/bier_frr/6_final.def"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes the slices alone"
 
 # ECO SIZE
 [[goal]]
-figure = "cells_added + cells_resized"
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
 max = 30

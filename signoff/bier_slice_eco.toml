@@ -60,14 +60,15 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # The ECO is patched into the base's routed database: its clock tree, ports, pins, their order and the outline
 # stay as they were.
 [frozen]
-start = "build/bier_slice/6_final.odb"
+start = "build/bier_slice/6_final.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["eco_ingress_seen_q"]
 reason = "eco_ingress_seen_q is the new sticky flag of status bit 1, a scan flop on the clock leaf and scan chain of the drop flag beside it"
 
 # ECO SIZE
 [[goal]]
-figure = "cells_added + cells_resized"
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
 max = 150
 
 [[goal]]
