@@ -29,10 +29,11 @@ CI_JOBS     ?= 8
 # and another count may give another layout. A new step goes at the end of the
 # lane that ends first, unless it reads build files of a step in the other lane.
 CI_LANES        := bench layout
-CI_LANE_bench   := signoff-top
+CI_LANE_bench   := eco-src signoff-top signoff-top-eco
 CI_CORES_bench  := 7
 CI_LANE_layout  := flow-slice early-slice floorplan-slice routed-slice equivalence-slice \
-                   flow-top early-top floorplan-top routed-top equivalence-top signoff-slice pytest
+                   flow-top early-top floorplan-top routed-top equivalence-top flow-eco equivalence-eco \
+                   signoff-slice signoff-slice-eco pytest
 CI_CORES_layout := 8
 
 CI_STEPS     = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -99,12 +100,32 @@ ci-signoff-slice:
 ci-signoff-top:
 	signoff run signoff/bier_frr.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_frr
 
+# The ECO revision's sources are patched once, at the start of the bench lane,
+# so that no two lanes write build/eco/src at once; the ECO flow of the other
+# lane finds them made.
+ci-eco-src:
+	$(CI_MAKE) eco-src
+
+ci-signoff-slice-eco:
+	signoff run signoff/bier_slice_eco.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_slice_eco
+
+ci-signoff-top-eco:
+	signoff run signoff/bier_frr_eco.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_SIGNOFF)/bier_frr_eco
+
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING AND GDS
 ci-flow-slice:
 	$(CI_MAKE) slice
 
 ci-flow-top:
 	$(CI_MAKE) top
+
+# The ECO revision patched into both routed levels, and its netlists proved
+# equal to the patched RTL.
+ci-flow-eco:
+	$(CI_MAKE) eco
+
+ci-equivalence-eco:
+	$(CI_MAKE) eco-equivalence-slice eco-equivalence-top
 
 # CONSTRAINTS ON THE LATEST LAYOUT
 # The placed DEF when the flow got that far, else the synthesized netlist.
