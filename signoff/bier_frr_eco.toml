@@ -112,10 +112,11 @@ reason = "in the functional mode scan_en holds every scan flop on its functional
 
 # FROZEN BASE
 # The top's cells, places and wires are the base's: its status registers already capture status bit 1 of every
-# slice, so the ECO adds no cell here and only the slices' views change.
+# slice, so the ECO adds no cell here. Two buffers on status bit 1 of slice 0 become SLVT cells of the same size,
+# so the netlist is not frozen.
 [frozen]
 start = "build/bier_frr/6_final.def"
-keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes the slices alone"
 
 # ECO SIZE
