@@ -95,5 +95,23 @@ hand in a scratch copy (tunnel suppressed, compare wrong, clear winning, wrong s
 not sticky, wrong clear bit, one engine never suppressing, valid not gated) each fail ``directed``. The ECO
 vectors fail nine of the twelve runs on the base RTL.
 
-Not run here: the ECO's whole sign-off runs (see runs/index.rst for the slice's), a release run, and the top's
-ECO sign-off, which needs the machine for about two and a half hours on its own.
+Sign-off of the ECO slice, ``signoff run signoff/bier_slice_eco.toml -j 3 --record`` in the working copy
+(the configuration of commit 6786104, on the build of this record)::
+
+   frozen    clock_tree, ports, pins, pin_order, outline: 0 changes; except allows 1 (eco_ingress_seen_q)
+   goals     eco_cells_changed 28 (at most 150); cells_moved 0 (at most 400); die_area_um2 48113 (at most 48113)
+   slack     setup/func/SS 0.026262 ns; hold/func/FF 0.00378 ns
+   ir        drop/VDD 0.42471 %, drop/VSS 0.46114 % (at most 1)
+   mutants   all 100 %, 30 of 30; control 95 %, 19 of 20
+   SIGNOFF PASS bier_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A first whole run, started from an earlier configuration, failed two checks that the configuration caused: the
+sign-off command cannot read the router's database (``incompatible database schema revision 0.139 > 0.129``),
+so ``[frozen]`` now starts from the base's DEF, and ``record`` wants the configuration's figures in
+``runs/signoff.csv`` once, which the run above wrote. The top's ECO configuration passed ``frozen`` (6 of 6,
+with two buffers resized and the netlist not frozen), and lock, design, size, equiv, rtl, structure, crossings,
+gatesim and placement in a run of those checks alone; ``goals`` there lacked the bench's figure, which that
+run did not make.
+
+Not run here: the ECO top's whole sign-off run, which needs the machine for about two and a half hours on its
+own, and a release run.

@@ -199,3 +199,48 @@ macros).
      - n/a
      - 0
      - 64.5%
+   * - :doc:`top_route_05`
+     - both
+     - routed, extracted, GDS
+     - +9.3 (slice), +31.3 (top)
+     - 0
+     - +8.7 (slice), +8.2 (top)
+     - 0 at both levels
+     - 0
+     - 56.4% at the floorplan (slice), frozen outlines
+   * - :doc:`bench_mutants_02`
+     - both
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`top_cell_growth`
+     - top
+     - cell count by purpose
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,909 to 50,476 cells
+   * - :doc:`signoff_build_01`
+     - both
+     - clean build, sign-off: slice PASS, top run ended by the out-of-memory killer
+     - +26.3 (slice)
+     - 0
+     - +3.8 (slice)
+     - n/a
+     - 0
+     - 57.4% (slice)
+   * - :doc:`eco_01`
+     - both
+     - ECO patched, routed, extracted, GDS; ECO slice sign-off, whole run, PASS
+     - +9.3 (slice), +14.5 (top)
+     - 0
+     - +8.7 (slice), +8.2 (top)
+     - n/a
+     - 0
+     - 28 cells added (slice), 2 resized (top)
