@@ -312,18 +312,18 @@ vt-share:
 
 # SIGN-OFF
 # Every level of both revisions to GDS, then two lanes side by side. One runs
-# the sign-off command on the base slice, the base top and the ECO top, one
-# after another, since a top's run takes most of the machine's memory. The
-# other runs it on the ECO slice, then the own checks of both revisions. A
-# top's levels check reads its slice's run, which ends long before. Each step
-# runs on whatever the flow gave; the last line counts the steps that failed.
+# the sign-off command on each level of each revision, one run after another:
+# a top's run holds about 16 GB in its main process alone, and with a slice's
+# run beside it the machine's 47 GB ran out (runs/signoff_build_01.rst). Each
+# slice comes before its top, whose levels check reads the slice's run. The
+# other lane runs the own checks of both revisions. Each step runs on whatever
+# the flow gave; the last line counts the steps that failed.
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_ARGS  ?=
-SIGNOFF_LANES := "signoff-bier_slice signoff-bier_frr signoff-bier_frr_eco" \
-                 "signoff-bier_slice_eco scan-slice scan-top reset-x-top reset-x-slice vt-share flat-timing \
-                  clocks-slice clocks-top equivalence-slice equivalence-top eco-checks eco-equivalence-slice \
-                  eco-equivalence-top"
+SIGNOFF_LANES := "signoff-bier_slice signoff-bier_slice_eco signoff-bier_frr signoff-bier_frr_eco" \
+                 "scan-slice scan-top reset-x-top reset-x-slice vt-share flat-timing clocks-slice clocks-top \
+                  equivalence-slice equivalence-top eco-checks eco-equivalence-slice eco-equivalence-top"
 
 .PHONY: signoff signoff-bier_slice signoff-bier_frr
 signoff: gds-slice gds-top eco

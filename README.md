@@ -134,8 +134,9 @@ its limit.
 of its inputs changes). `make eco` builds the ECO revision from the base's routed databases: the patched sources
 in `build/eco/src`, whose bench vectors the patched model writes, the patched slice's synthesis, the patch of
 each level (`flow/eco_slice.tcl`, `flow/eco_top.tcl`), GDS and the slice's views. `make signoff` builds both
-revisions and runs, in one lane, the sign-off command on the base slice, the base top and the ECO top, and in
-the other the ECO slice's sign-off and the own checks of both revisions: `scan-slice`, `scan-top`,
+revisions and runs, in one lane, the sign-off command on the base slice, the ECO slice, the base top and the ECO
+top, one after another since a top's run takes about a third of the machine's memory, and in the other lane the
+own checks of both revisions: `scan-slice`, `scan-top`,
 `reset-x-top`, `reset-x-slice`, `vt-share`, `flat-timing`, `clocks-slice`, `clocks-top`, `equivalence-slice`,
 `equivalence-top`, `eco-checks`, `eco-equivalence-slice` and `eco-equivalence-top`, each also a target of its
 own. `make handoff` packs both revisions' views from a finished build into `build/handoff/` and never starts a
