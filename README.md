@@ -10,7 +10,7 @@ SS, 0.63 V, 100 C with 5% OCV.
 
 ![Routed top level](doc/images/bier_frr_routed.png)
 
-The picture (`make doc-pictures`) shows the routed top: four slices along the south, the spine along the north, the egress tables in
+The picture (`make doc-pictures`, on the layout of runs/top_route_05.rst) shows the routed top: four slices along the south, the spine along the north, the egress tables in
 the east column. [doc/images/bier_slice_placed.png](doc/images/bier_slice_placed.png) shows one placed slice:
 the neighbor planes west, the tunnel planes east, each with its wrapper strip, the two engines side by side with
 their clock gates at the centers, and the queue under the pins; [doc/images/bier_frr_placed.png](doc/images/bier_frr_placed.png)
