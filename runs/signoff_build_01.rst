@@ -68,8 +68,24 @@ No verdict; see above. Checks passed before the run was killed::
    coverage  lines: 100 %; branches: 99.2 % (the reset synchronizers' test_mode bypass)
    gatesim   24 of 24 items passed
 
-A run of the timing, power and drop checks alone on the same layout (``--only``, in the working copy) is
-recorded in runs/index.rst once it ends.
+A run of the timing, power and drop checks alone followed on the same layout, in the working copy, with nothing
+else beside it (``signoff run signoff/bier_frr.toml --only power,ir,slack,clocks,electrical,sdc,constrained,
+exceptions,corners,parasitics,goals -j 10``). By this record's writing, 77 minutes in, it had passed::
+
+   PASS  electrical   13 of 13 items passed, 1947 s
+   PASS  parasitics   3 of 3 items passed, 1953 s
+   PASS  slack        42 of 42 items passed, 1953 s
+   PASS  corners      11 of 11 items passed, 1953 s
+   PASS  clocks       16 of 16 items passed, 3872 s
+   PASS  exceptions   3 of 3 items passed, 3872 s
+   PASS  constrained  19 of 19 items passed, 3872 s
+   PASS  sdc          21 of 21 items passed, 3876 s
+   PASS  power        4 of 4 items passed, 4108 s
+
+The worst slacks in the slack check's reports are +39.6 ps of setup (func, SS), +7.7 ps of hold (func, FF) and
++6.4 ps of hold (shift, FF). The power total is printed only at the run's end, and ``ir`` and ``goals`` had
+not ended; those figures, and routing, macros, drc, lvs and levels on this layout, are still to be judged in a
+whole run.
 
 Own checks
 ----------

@@ -42,7 +42,7 @@ run of some checks alone (`--only`), named where given. The ECO figures come fro
 | placed setup at SS, 5% OCV | within 43 ps of 0 | slice -25.2 ps, top -1.2 ps | flow `place_wns.rpt` |
 | setup at SS, 5% OCV, 851 ps | 0 ps | slice +9.3 ps, top +31.3 ps after extraction; flat across the hierarchy +13.4 ps | flow `final_wns.rpt`; `make flat-timing` |
 | hold at FF and SS, both modes | 0 ps | slice +8.7 ps, top +8.2 ps; flat +8.2 ps (func, FF), +6.6 ps (shift, FF) | flow; `make flat-timing` |
-| sign-off slack | 0 ps | slice setup +26.3 ps, hold +3.8 ps; top not yet judged on this layout (+37.8 ps and +8.6 ps on that of 88d716f, runs/signoff_top_03.rst) | whole sign-off runs |
+| sign-off slack | 0 ps | slice setup +26.3 ps, hold +3.8 ps; top setup +39.6 ps, hold +7.7 ps (func), +6.4 ps (shift), from the slack check of a run of the timing and power checks alone on this layout | whole sign-off runs; `--only` for the top |
 | global route overflow | none | 0 gcell edges over capacity in the route for detailed routing at both levels | `route_overflow.rpt` |
 | router violations | 0 | 0 at both levels | `route_drc.rpt`, `eco_drc.rpt` |
 | engine_copy_rate | 1.0 | 1.000 | bench run `workload` |
@@ -55,8 +55,8 @@ run of some checks alone (`--only`), named where given. The ECO figures come fro
 | insertion delay at SS | 650 ps | 554.9 ps (the slice's own tree 255.8 ps) | `make clocks-top`, `make clocks-slice` |
 | skew within a slice, across the block | 60 ps, 120 ps | 32.2 ps, 50.3 ps at SS | `make clocks-top` |
 | SLVT share | 28% of cells | 8.3% of the whole block; the top's own cells 24.0%, each slice 6.3% | `make vt-share` |
-| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.42% (VDD), 0.46% (VSS); top not yet judged on this layout or workload (1.20% on those of 88d716f) | sign-off `ir` |
-| power over the workload's traffic, TT | no limit | slice 103.3 mW; block not yet measured on this workload | sign-off `power` |
+| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.42% (VDD), 0.46% (VSS); top not yet judged on this layout and workload (1.20% on those of 88d716f) | sign-off `ir` |
+| power over the workload's traffic, TT | no limit | slice 103.3 mW; block: the top's power check passes over the traffic, its figure not yet recorded | sign-off `power` |
 | power of a 64x256 SRAM over that traffic, TT (estimate: typical-only view) | 3.5 mW assumed in the drop analysis | 3.54 to 3.59 mW | slice sign-off `power` |
 | RTL line and branch coverage | 90% | slice 100% and 100%; top 100% and 99.2% (the reset synchronizers' `test_mode` bypass is not taken by the functional bench) | sign-off `coverage` |
 | mutants caught | 85% and 70% | slice 100% and 95%; top 93.3% and 95% | sign-off `mutants` |
