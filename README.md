@@ -86,8 +86,9 @@ checks; `make handoff` and the pin-order files (doc/pin_order_*.csv); the integr
 Open:
 - Three mutants survive in the base and in the ECO copy: slice 93, shown by a proof to reach no port of the top
   (its register differs at the slice); top 14 and 97, an engine's clock gate open while idle, which changes
-  only the engine's liveness stage, a register that the bench cannot see. Top 12 is proved equivalent at every
-  output and register of the arbiter (runs/bench_mutants_02.rst).
+  only the engine's liveness stage, a register that the bench cannot see. Sign-off also counts top 12 of the
+  base as a survivor, which our own proof shows equivalent at every output and register of the arbiter
+  (runs/bench_mutants_02.rst).
 - The top's whole sign-off run on the present layout (the clean build's was ended by the out-of-memory killer),
   the ECO top's whole run, `signoff run --release` on the four configurations and release 1.0.
 
