@@ -68,8 +68,9 @@ set_output_delay {*}$core_outside -max $slice_budget [get_ports desc_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports desc_ready]
 
 # LIVENESS
-# Stage 1 feeds all four slices from below the liveness pins, up to about 400 um away, and the
-# slice only registers the vector at its edge, so this input gives the top half the period.
+# Stage 1 feeds all four slices from below the liveness pins, up to about 400 um away. Inside
+# the slice the vector only meets the stage-2 register of each engine, about 140 um from the
+# pins, so this input gives the top half the period.
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports live_up*]
 set_input_delay {*}$core_outside -min 0 [get_ports live_up*]
 

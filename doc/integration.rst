@@ -307,7 +307,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
 domain. ``desc_ready`` and ``copy_valid`` are forced low by the ``rst_n`` pin itself, and ``pready`` by the
-``presetn`` pin. Either reset may be asserted alone or with the other, in any order. Neither clears the SRAMs.
+``presetn`` pin. Either reset may be asserted alone or with the other, in any order. At power-up both resets
+must be asserted. Neither clears the SRAMs.
 
 =============  ==============================================
 Reset          Minimum low time

@@ -274,7 +274,8 @@ row address is {``sd``, set}.
 
 - The top holds a two-entry skid buffer per slice. ``desc_ready`` is its ready flop, high after edge ``t``
   when the buffer holds fewer than two entries after ``t``. A pin handshake at edge ``a`` (``desc_valid``
-  and ``desc_ready`` both high before ``a``) enters the buffer at ``a``.
+  and ``desc_ready`` both high before ``a``) enters the buffer at ``a``. Only a handshake takes a descriptor,
+  so one that has not been taken may be withdrawn or changed.
 - The head of the buffer drives ``desc_valid`` and the data of the slice from registers. The slice takes it
   at the first edge at which the head is valid and its ``desc_ready`` is high, ``a`` + 1 at the earliest.
 - The slice FIFO holds four entries, and its ``desc_ready(t)`` is high when it holds fewer than four after
@@ -571,7 +572,7 @@ and the error flag, none of which the core reset clears. At each ``clk`` edge ``
 The ``clk`` side reads the held address, data and direction only while ``req_s2`` is 1. In ``func`` mode an
 access whose access phase is first sampled at ``pclk`` edge ``A`` raises ``req`` at ``A`` and is performed at the
 third ``clk`` edge after ``A`` (the fourth if the synchronizer resolves late in silicon). ``pready`` is then high
-after ``A`` + 3, which makes three wait states. Two accesses are therefore performed at least five ``pclk``
+after ``A`` + 3, which makes four wait states. Two accesses are therefore performed at least five ``pclk``
 cycles apart, far longer than any table write takes.
 
 Resets
@@ -589,12 +590,12 @@ Reset          Minimum low time
 ``presetn``    4 ``pclk`` cycles
 =============  =======================================================
 
-Either reset may be asserted alone or with the other, at any time. After ``rst_n`` rises, ``desc_ready`` rises
-after the fourth ``clk`` edge that follows, so the first pin handshake is at the fifth edge at the earliest.
-While ``presetn`` is high, ``crst_s2`` follows the ``rst_n`` pin with a delay of two ``pclk`` edges, on
-assertion and on release. After ``presetn`` rises, the ``pclk`` side leaves reset after the second ``pclk`` edge,
-and its first request rises at the fifth edge at the earliest, once ``ack_s2`` has shown the acknowledge low.
-An access offered earlier waits.
+Either reset may be asserted alone or with the other, at any time. At power-up both resets must be asserted.
+After ``rst_n`` rises, ``desc_ready`` rises after the fourth ``clk`` edge that follows, so the first pin
+handshake is at the fifth edge at the earliest. While ``presetn`` is high, ``crst_s2`` follows the ``rst_n``
+pin with a delay of two ``pclk`` edges, on assertion and on release. After ``presetn`` rises, the ``pclk``
+side leaves reset after the second ``pclk`` edge, and its first request rises at the fifth edge at the
+earliest, once ``ack_s2`` has shown the acknowledge low. An access offered earlier waits.
 
 Where requests meet
 -------------------

@@ -362,6 +362,8 @@ Clocking
      - 10 ns
      - north edge
 
+In ``func`` mode the ``clk`` period must not exceed the ``pclk`` period.
+
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The uncertainty is 25 ps
 for setup and 8 ps for hold in both modes.
 
